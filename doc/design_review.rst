@@ -1,0 +1,103 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked against the requirements alone, by working concrete cases through it and
+recomputing its budgets. Each finding below has the case that fails, its severity, the change now in the plan and
+the interface, and the bench run or flow run that covers it. Serious findings are covered by a named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The mesh stop holds ``resp_ready`` low, which valid/ready allows for any time. Select stopped for response
+       space and fill dones were taken only at select, so at one fill done every two cycles to bank 0 its four-entry
+       FIFO overflowed about 12 cycles later, and the lost fill done left a way ``FILL_PENDING`` for good.
+     - serious
+     - The response-space stop holds back requests only. A fill done makes no response and no command, and always
+       takes its bank's slot.
+     - bench run ``test=backpressure`` (``resp_ready`` low for 1,000 cycles with fill dones at the full rate, no
+       overflow, every fill applied)
+   * - R2
+     - A miss sends a fill for set 6, way 3, and ``rst_n`` pulses. The sweep invalidates set 6 and a new miss takes
+       way 3 again. The old fill done then completes the new line with the old line's state.
+     - serious
+     - ``rst_n`` resets the slice's whole core domain, so the mesh stop and the sequencer drop their work in flight.
+       ``fill_valid`` is ignored until the sweep ends, and a fill done for a way that is not ``FILL_PENDING`` is
+       dropped and counted, never written.
+     - bench runs ``test=core_reset`` (reset in mid-traffic with fills outstanding) and ``test=errors`` (fill done to
+       a way that is not pending)
+   * - R3
+     - Queue entry 5 is valid and its clock gate opens only on a write. ``rst_n`` asserts with the gate shut, and
+       after the sweep the stale entry is selected, answers a transaction that was never sent and returns an extra
+       credit.
+     - serious
+     - The enable of every clock gate includes the synchronous reset.
+     - bench run ``test=core_reset`` (no response or credit after the reset that the bench did not cause), and the
+       four-state reset simulation
+   * - R4
+     - With channels of 24 um (compare) and 14 um (count) the band was 242.4 um wide, while about 5,100 um² of cells
+       give a 52%, 3:2 core of 240 x 160 um. The 84 um macros also did not fit a south half of 80 um.
+     - serious
+     - Channels of 20 and 10 um, a band of 230.44 um with halos along an 84 um south strip, pins above the band, and
+       the rule that the arrangement is redesigned, never the utilization, if the band does not fit.
+     - the first floorplan run, and the floorplan check in CI (utilization, outline, band inside the core, pin sides)
+   * - R5
+     - The unit table added to about 36,000 cells while the plan expected a total near 50,000, so the depth rule
+       would always have picked 24, the depth already named as a timing hazard.
+     - serious, fixed in part
+     - The estimate now reads 38,000 cells at depth 16. The rule that sets ``QUEUE_DEPTH`` within 8 to 24 nearest
+       50,000 cells stands, because the requirements make the queue depth the sizing parameter. Timing must close at
+       the chosen depth, and the planned size is corrected if depth 24 still falls short, with nothing added.
+     - the first synthesis (cells at depth 16, the chosen depth and its count), and placed timing at that depth
+   * - R6
+     - A region predicted zero has its 32nd line inserted with average 0. The line is hit once and evicted, and the
+       floored mean (0 + 1) / 2 writes 0 again, so a region reused once per residency stays bypassed.
+     - serious
+     - The mean is rounded toward the current count, (a + c + (c > a)) >> 1, in the RTL and the reference model.
+     - bench run ``test=predictor`` (the region relearns to 1 and stops bypassing)
+   * - R7
+     - ``reg_rst_n`` asserts just after a write has passed to the core. A synchronous reset cleared the address and
+       data while the core sampled them, so part of the value could land in another register, or the write completed
+       without an acknowledge and the master repeated it.
+     - serious
+     - The crossing's holding flops have no reset. An access already passed to the core completes there exactly once
+       and is not acknowledged, and the port takes no new access until the core side is idle.
+     - bench run ``test=reg_reset`` (``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases,
+       then an access in the first cycle after the reset)
+   * - R8
+     - A bit of ``req_txn`` flips, so transaction 12'h005 arrives as 12'h004 with bad parity. An error answer with
+       ``resp_txn`` 12'h004 retires the real 12'h004 early, and 12'h005 never gets a response.
+     - serious
+     - Parity groups follow the fields, with ``req_parity[0]`` over ``req_txn`` alone. An error there cannot be
+       attributed, so the answer sets ``resp_hit`` as a fatal mark and ``STATUS.FATAL``, and the mesh stop treats it
+       as a link error that needs ``rst_n``. Errors in the other groups are answered against ``resp_txn``.
+     - bench run ``test=errors`` (each covered bit flipped in turn with other transactions outstanding)
+   * - R9
+     - At depth 8, eight fill dones to bank 0 hold bank 0's requests in the queue until every credit is taken, so bank
+       1's slots go idle and eight fills cost twelve slots.
+     - minor
+     - The throughput with fills is stated for fills spread over both banks.
+     - bench run ``test=workload`` (its fill phase spreads fills over both banks), also run at depths 8 and 24
+   * - R10
+     - The sweep wrote every predictor entry with the same partial tag, so a region that folds to it matched all eight
+       ways, and updates and lookups could pick different copies.
+     - minor
+     - Each predictor entry has a valid bit in flops beside the pseudo-LRU bits, cleared by reset, and only valid
+       entries match.
+     - bench run ``test=predictor`` (a region that folds to the swept partial tag, looked up just after reset, misses
+       in the predictor)
+   * - Open
+     - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
+       the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
+       exists.
+     - open
+     - The sequencer registers stand at the east edge with strong drivers. Nothing more can be decided before clock
+       tree synthesis.
+     - sign-off's port register skew check after clock tree synthesis

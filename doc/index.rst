@@ -1,0 +1,10 @@
+=====================
+llc_tag documentation
+=====================
+
+* `llc_tag interface <interface.html>`_ specifies the ports, protocols, lookups, replacement and prediction,
+  registers, resets and errors.
+* `llc_tag implementation plan <plan.html>`_ gives the pipeline, clocks and test, memories, floorplan, power grid,
+  timing budgets, size and verification.
+* `Design review <design_review.html>`_ lists the findings on the plan and the runs that cover them.
+* `Integration notes <integration.html>`_ tell the chip what it needs to place and connect the block.

@@ -1,0 +1,724 @@
+==============================
+llc_tag implementation plan
+==============================
+
+``llc_tag`` is built as one flat level with the top module ``llc_tag``, in hand-written SystemVerilog, on ASAP7 with
+M8 and M9 removed, at 900 MHz. The flow is OpenROAD-flow-scripts with our own floorplan, grid, clock, scan and repair
+steps as Tcl hooks. The block has about 50,000 cells and ten macros. At that size a flat run takes one to two hours,
+and the two banks are small enough that hardening a bank would add abstracts and budget splits without saving a run.
+
+What the block does at its ports is specified in *llc_tag interface*. This plan specifies how it is built, and derives
+its sizes and margins. The requirements are in the statement of work "Tenerife-LLC", and the replacement policy comes
+from "An Effective Last-Level Cache Replacement and Bypass Policy Using Hit Count" (Journal of Knowledge Information
+Technology and Systems, 2020), sections 3.1 to 3.4.
+
+
+Geometry
+========
+
+The slice's 512 sets are split by the low bit of the set index into two banks of 256 sets. Each bank keeps its 16
+tag entries per set in two ``fakeram7_256x256`` macros, one for ways 0 to 7 and one for ways 8 to 15. Way w of a tag
+macro sits at row bits [32w +: 32]. The current and average counts of a set's 16 ways share one row of the bank's
+``fakeram_256x128``, way w at bits [6w +: 6] with the current count in the low three bits. Bits [127:96] are written
+0. Each bank's predictor uses two ``fakeregfile_64x64`` macros, ways 0 to 3 in one and 4 to 7 in the other, with
+predictor way w at bits [16(w mod 4) +: 16], the partial tag in bits [12:0] and the average count in bits [15:13].
+The predictor's valid and pseudo-LRU bits, 15 per set, stay in flops, since every update reads and writes them.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Work
+     - Estimate (cells)
+   * - ``req_ingress``, ``req_queue``
+     - input register at the west edge, parity and opcode check, ``QUEUE_DEPTH`` entries with an age matrix, the
+       oldest head of each bank, credits
+     - 8,000 at depth 16
+   * - ``tag_bank`` (two)
+     - select, lookup register, way compare, tag parity, same-set forwarding, decide, write data, init sweep, LFSR
+       and insert counter
+     - 7,000 each
+   * - ``victim_select`` (in each bank)
+     - invalid-first keys, least-key select, tie break from the LFSR start position
+     - 800 each
+   * - ``hit_predictor`` (two)
+     - lookup, update, forwarding, valid and pseudo-LRU flops (64 x 15)
+     - 4,000 each
+   * - ``fill_ingress``
+     - fill input register at the east edge, a four-entry FIFO per bank
+     - 600
+   * - ``resp_egress``, ``cmd_egress``
+     - response FIFO with its output register, command register
+     - 2,500
+   * - ``reg_port``, ``reg_block``
+     - handshake crossing, control and status, default count, event counters
+     - 3,500
+   * - wrappers
+     - ``sram_tag``, ``sram_count``, ``sram_pred``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+     -
+
+The estimates add to about 38,000 cells at depth 16 before scan replacement.
+
+
+Pipeline
+========
+
+Each bank owns the select slot at every other edge. Each bank has a slot flop that toggles every cycle, and reset
+starts the two in opposite states, so the banks take turns. A bank reads its tag and count macros in the cycle after its select slot and writes them
+back four edges after selection, which falls on its own parity again. Reads and writes of one bank's single-port
+macros therefore never meet, and set-interleaved traffic gets one lookup per cycle. Edges count from acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - ``req_*`` sampled into the input register at the west edge (``fill_*`` likewise at the east edge)
+   * - 1
+     - queue
+     - parity and opcode checked, entry written, oldest head of each bank registered as a one-hot select (a fill
+       done is written into its bank's FIFO)
+   * - 2
+     - select
+     - in its slot the bank loads a waiting fill done, or else its oldest request if the response FIFO has room,
+       into the lookup register
+   * - 3
+     - read
+     - tag, count and predictor macros sample the set
+   * - 4
+     - compare
+     - per way tag match, parity, state and key, same-set forward compare, predictor partial-tag match
+   * - 5
+     - decide
+     - hit way or victim, predicted count, bypass and insert counter, response, command and row write data
+   * - 6
+     - write, out
+     - tag and count rows written, response FIFO and command register loaded
+
+The pipeline meets the latency limit of seven cycles with nothing to spare, so an added stage would need a queue
+bypass from the input register straight to select.
+
+The write of operation N lands at edge 6, while operation N+1 of the same bank has already read at N's edge 5. When
+N+1 is to the same set and N changed a way, the compare stage replaces that one way (tag, state, parity and counts)
+with N's write data before the victim tree and before N+1's own write data. Only this one operation is forwarded,
+because N+2 reads after N's write. Take two ``READ`` misses to one line, back to back in a bank. N allocates way 5
+and writes it ``FILL_PENDING`` at edge 6, while N+1 read the old way 5 at edge 5. N+1's compare stage takes way 5
+from N's write data, finds the tag, and answers a hit under fill.
+
+A fill done runs through the same stages. It is never held back by response space, because it makes no response and
+no command. It costs its bank one slot.
+
+Predictor pipeline
+------------------
+
+A lookup reads the predictor at edge 3 in the bank's read slot, matches at edge 4 and is used at edge 5. An update
+knows its victim at edge 5, reads at edge 6 in the other slot, matches at edge 7 and writes at edge 8 from a pending
+write register. A later lookup of the bank reads either after that write, or while the update waits in the pending
+write register, which then corrects the lookup's data. The operation right behind an update reads before the update
+has even matched, so its decide stage takes the update's match result in the same cycle. That path (update match,
+forward select, predicted count, bypass choice, decide register) is the predictor's one-cycle loop, and it is one of
+the three timing hazards of the block. The valid and pseudo-LRU flops change with the write, so an update sees every
+earlier one of its bank.
+
+Queue and credits
+-----------------
+
+The request queue is one pool of ``QUEUE_DEPTH`` entries shared by the banks. An age matrix holds one bit for each
+pair of entries, and the oldest valid entry of each bank is registered as a one-hot select, so an entry written at one
+edge can be selected at the next and a head is an AND-OR of the entries. An entry returns its credit when it is
+selected. Credits owed are counted and sent one per cycle. The credit loop (select, credit pulse, the mesh stop's next
+request, input register, queue, select) takes about five cycles, so even the smallest queue of 8 sustains one lookup
+per cycle. The queue depth changes only the size, not the throughput.
+
+Response backpressure
+---------------------
+
+The response FIFO has eight entries, the output register that drives ``resp_*`` and seven behind it. One count holds
+the entries in the FIFO plus the requests selected but not yet pushed, and select takes a request only while that
+count is below eight. With ``resp_ready`` high at most four requests are between select and the FIFO, the head
+leaves every cycle, and select never waits. Commands have no backpressure.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Held
+   * - ``func``
+     - 1.111 ns
+     - 4.0 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - not used
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Domain
+     - Implementation
+   * - ``rst_n``
+     - ``clk``
+     - ``reset_sync`` with asynchronous assertion and synchronous release, bypassed by ``scan_mode``. Every other flop
+       has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - its own ``reset_sync``, likewise bypassed by ``scan_mode``
+
+The register port's crossings run through ``sync_2ff`` synchronizers. A request level goes from ``reg_clk`` into the
+core, and a done level comes back. The address, data and write flag wait in ``reg_clk`` flops with no reset, and the
+read data in ``clk`` flops with no reset. Each is sampled only when a synchronized level qualifies it, and each
+crossing is bounded by ``set_max_delay`` of 1.0 ns. The holding flops have no reset so that a reset on one side never
+changes fields that the other side is sampling.
+
+Clock gating and test
+---------------------
+
+Clock gates (``clock_gate``, the kit's ``ICGx1`` with its test enable on ``scan_en``) stand in front of the queue
+entries, the fill and response FIFO slots, the lookup registers and the counters. The enable of every gate includes
+the synchronous reset, so gated flops see their reset edge. ``clk`` enters at the north centre. The macros' clock pins
+hang on the register tree, and the input and output registers of every budgeted port stand at their edge.
+
+Scan uses eight chains that shift at 100 MHz in mode ``shift``. A flow script replaces flops with scan flops after
+synthesis and stitches the chains by location after global placement. No chain ends on a synchronizer's first stage.
+In ``scan_mode`` the reset synchronizers are bypassed, so the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
+the register port's flops take ``clk`` through the test clock mux (``clock_mux``). All chains thus run on one clock and
+need no lockup latches. The RTL declares the scan ports and ties ``scan_out`` low until scan insertion.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 18 12
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Ports
+   * - ``fakeram7_256x256``
+     - 4
+     - tag entries, ways 0 to 7 and 8 to 15 of each bank
+     - 33.25 x 84.0
+     - 1RW
+   * - ``fakeram_256x128``
+     - 2
+     - current and average counts of each bank
+     - 16.72 x 84.0
+     - 1RW
+   * - ``fakeregfile_64x64``
+     - 4
+     - predictor, two per bank
+     - 8.36 x 28.0
+     - 1R1W
+
+Every pin of these macros is on the macro's left edge on M4, and the macros block M1 to M4. Their supply pins are M4
+stripes across the macro. Their Liberty views are typical only, so they carry a 10% derate, and every figure that rests
+on them is an estimate. The shipped model of ``fakeregfile_64x64`` has the wrong ports, so we use our own simulation
+model. The wrappers ``sram_tag``, ``sram_count`` and ``sram_pred`` are the only modules that name the macros.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is 52% full at the floorplan, counting cells after scan replacement and macros, with a width to height
+ratio of 3:2. We expect roughly 6,000 of the 38,000 cells to be flops, which become ``SDFHx1`` scan flops of 0.36 um². The other
+32,000 cells average about 0.105 um². That gives about 5,500 um² of cells. The ten macros take 4 x 2,793.0 + 2 x
+1,404.5 + 4 x 234.1 = 14,917 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Core area
+     - (5,500 + 14,917) / 0.52 = 39,264 um²
+   * - Core width
+     - sqrt(39,264 x 1.5) = 242.7 um
+   * - Core height
+     - 242.7 / 1.5 = 161.8 um
+   * - Die
+     - core plus 2 um on every side, 246.7 x 165.8 um
+
+These figures are recomputed from the first synthesis.
+
+Macro band
+----------
+
+The macros form one band along the south edge, 84 um high, with every tag and count macro flush with the south edge
+of the core. From west to east the band holds bank 0's count macro, a count channel, bank 0's two tag macros facing
+each other across a compare channel, and then bank 1 in mirror image. Bank 0's and bank 1's inner tag macros stand
+back to back at the centre. Each compare channel holds its bank's way compare and compare-stage flops, so the 512-bit
+read buses and the 512-bit write buses never leave it. Each count channel holds its bank's count logic. Every macro
+has a 1 um halo on the sides without pins, and the pin sides face their channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part of the band
+     - Width (um)
+   * - Four tag macros and two count macros
+     - 4 x 33.25 + 2 x 16.72 = 166.44
+   * - Two compare channels of 20 um and two count channels of 10 um
+     - 60.00
+   * - Halos at both ends and between the inner tag macros
+     - 1 + 2 + 1 = 4.00
+   * - Band
+     - 230.44
+
+The band fits the core width of 242.7 um with 12.3 um to spare, and it is centred, leaving 6.13 um at each end. It
+fits as long as the core is at least 230.44 um wide, that is, while the cells take at least 230.44² / 1.5 x 0.52 -
+14,917 = 3,490 um². A larger design only widens the core. If the band does not fit, the arrangement is redesigned,
+never the utilization.
+
+Positions are in core coordinates, from the south-west corner of the core, before snapping to the placement grid.
+Orientation ``MY`` mirrors a macro so that its pins face east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 16 16 14
+
+   * - Macro or channel
+     - Orientation
+     - x (um)
+     - y (um)
+     - Width (um)
+   * - count, bank 0
+     - ``MY``
+     - 7.13
+     - 0
+     - 16.72
+   * - count channel 0
+     -
+     - 23.85
+     - 0
+     - 10.00
+   * - tag, bank 0, ways 0 to 7
+     - ``MY``
+     - 33.85
+     - 0
+     - 33.25
+   * - compare channel 0
+     -
+     - 67.10
+     - 0
+     - 20.00
+   * - tag, bank 0, ways 8 to 15
+     - ``R0``
+     - 87.10
+     - 0
+     - 33.25
+   * - tag, bank 1, ways 0 to 7
+     - ``MY``
+     - 122.35
+     - 0
+     - 33.25
+   * - compare channel 1
+     -
+     - 155.60
+     - 0
+     - 20.00
+   * - tag, bank 1, ways 8 to 15
+     - ``R0``
+     - 175.60
+     - 0
+     - 33.25
+   * - count channel 1
+     -
+     - 208.85
+     - 0
+     - 10.00
+   * - count, bank 1
+     - ``R0``
+     - 218.85
+     - 0
+     - 16.72
+   * - predictor, bank 0, ways 0 to 3
+     - ``MY``
+     - 58.74
+     - 85
+     - 8.36
+   * - predictor, bank 0, ways 4 to 7
+     - ``R0``
+     - 87.10
+     - 85
+     - 8.36
+   * - predictor, bank 1, ways 0 to 3
+     - ``MY``
+     - 147.24
+     - 85
+     - 8.36
+   * - predictor, bank 1, ways 4 to 7
+     - ``R0``
+     - 175.60
+     - 85
+     - 8.36
+
+Above each compare channel the bank's decide logic continues north, flanked by its two predictor macros with their
+pins facing it. The 76.8 um above the band hold the shared logic. Request ingress, the queue and the response FIFO sit
+in the west, the register port and register block in the north centre, and fill ingress and the command register in
+the east.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 10 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span
+   * - west
+     - ``req_*``, ``resp_*``
+     - 116
+     - M4
+     - above the band, 76.8 um, about 0.66 um apart
+   * - east
+     - ``fill_*``, ``cmd_*``
+     - 42
+     - M4
+     - above the band
+   * - north
+     - ``reg_*``, ``clk``, ``rst_n``, ``scan_*``
+     - 105
+     - M5
+     - ``clk`` at the centre
+   * - south
+     - none
+     - 0
+     -
+     - the macro band
+
+
+Power grid
+==========
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 12 16 16
+
+   * - Layer
+     - Direction
+     - Use
+     - Width (um)
+     - Pitch per net (um)
+     - Track share
+   * - M1, M2
+     - horizontal
+     - rails along the rows
+     - 0.018
+     - 0.54
+     -
+   * - M5
+     - vertical
+     - straps, join the macros' M4 supply pins
+     - 0.12
+     - 2.16
+     - about 20%
+   * - M6
+     - horizontal
+     - straps
+     - 0.544
+     - 5.12
+     - 27.5%
+   * - M7
+     - vertical
+     - straps, land the feed pads
+     - 0.544
+     - 5.12
+     - 27.5%
+
+On M6 and M7 the VDD and VSS straps alternate evenly, one every 2.56 um. On M5 they run in pairs 0.072 um apart, as
+in the platform's own grid. Stacked vias join the rails to M5 at every crossing, and M5 to M6 and M6 to M7 likewise. V6 uses a cut pitch of 0.078 um to keep its spacing rule.
+
+Each rail is fed on M7 from 16 um pads at a 50 um pitch. For the analysis we place the pads in ten columns 25 um apart
+(x = 8.85 + 25k in core coordinates, VDD for even k and VSS for odd k) and three rows (y = 30.9, 80.9 and 130.9), so
+each net has 15 pads. Under a pad only straps of its own net run. The other net's M7 straps break for the pad and its
+spacing, and the current goes around through M6. The feed points of the drop analysis lie on the net's M7 straps
+under each pad.
+
+Track share is counted per layer over the core. A strap blocks every track whose centre lies within half its width
+plus the wide-wire spacing (0.072 um) plus half a minimum wire (0.016 um) of the strap's centre. For a 0.544 um strap
+on the track grid that is 0.36 um, or 11 tracks of 0.064 um. Two straps per 5.12 um (80 tracks) block 22, which is
+27.5% against the limit of 30%. 0.544 um is the widest strap in the M6 and M7 width tables, and the next denser
+on-grid pitch (3.84 um) would reach 36.7%, so this is the strongest grid that the limit allows.
+
+Drop estimate
+-------------
+
+The limit is 2.5% per rail at the typical corner (0.70 V), which is 17.5 mV on VDD and on VSS each. The block is one
+flat level, so the whole limit is ours, measured from the pads.
+
+We take the workload's power to be 60 mW. Interleaved traffic reads and writes every macro, so all ten are active,
+with 4 x 5 + 2 x 3 + 4 x 1 = 30 mW. The cells are an estimate of 30 mW for 50,000 cells at 900 MHz and the
+workload's activity. 60 mW at 0.70 V is 85.7 mA per rail, or 5.7 mA per pad. The current densities are 2.56 uA/um²
+over a tag macro, 3.05 over a count macro, 6.1 over a predictor macro and 1.76 over the cells.
+
+Resistances come from the OpenRCX rules of the ASAP7 platform, which give ohms per um at the minimum width, times that
+width. We treat the sheet resistance as constant for wider straps, which is an estimate. The vias come from the
+platform's RC setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Layer
+     - Sheet resistance (ohm/sq)
+     - Source
+   * - M1, M2
+     - 0.563, 0.535
+     - 31.3 and 29.7 ohm/um at 0.018 um
+   * - M5
+     - 0.456
+     - 19.0 ohm/um at 0.024 um
+   * - M6
+     - 0.380
+     - 11.9 ohm/um at 0.032 um
+   * - M7
+     - 0.400
+     - 12.5 ohm/um at 0.032 um
+   * - V1 to V3, V4 and V5, V6
+     - 17.2, 11.8, 8.2 ohm per cut
+     - RC setup
+
+For one net, the M6 straps act as a sheet of 0.380 / 0.544 x 5.12 = 3.58 ohm/sq in x, and the M7 straps as 0.400 /
+0.544 x 5.12 = 3.76 ohm/sq in y. We use the tag macros' 2.56 uA/um² everywhere in the mesh, which is above the
+average of any 50 um tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Part
+     - Arithmetic
+     - Drop (mV)
+   * - Edge strip beyond the last pad column of the net, 33.85 um wide and fed from one side on M6
+     - 2.56e-6 x 3.58 x 33.85² / 2
+     - 5.25
+   * - M7 between pad rows, 34 um free span fed at both ends
+     - 2.56e-6 x 3.76 x 34² / 8
+     - 1.39
+   * - Spreading at a pad, 5.7 mA leaving through 12 strap ends (three M7 and three M6 straps, both ways) over a first
+       segment of 5.12 um at 0.735 ohm/um
+     - 5.7e-3 / 12 x 3.76
+     - 1.79
+   * - M5 between M6 straps, 5.12 um fed at both ends, collecting 3.05 uA/um² over 2.16 um at 3.8 ohm/um
+     - 6.6e-6 x 3.8 x 5.12² / 8
+     - 0.08
+   * - V5 at an M5 and M6 crossing, 33.7 uA through at least four cuts
+     - 33.7e-6 x 11.8 / 4
+     - 0.10
+   * - V6 at an M6 and M7 crossing next to a pad, 0.48 mA through 36 cuts
+     - 0.48e-3 x 8.2 / 36
+     - 0.11
+   * - Stack from M5 to a rail (V4, V3 and V2 single cuts), cells at twice the average over 2.16 x 0.54 um²
+     - 4.1e-6 x 46.2
+     - 0.19
+   * - Rail between M5 straps, 2.16 um, with the platform's larger RC-setup values for M1 and M2 in parallel
+       (28 ohm/um)
+     - 1.89e-6 x 28 x 2.16² / 8
+     - 0.03
+   * - Total
+     -
+     - 8.9
+
+The estimate is 8.9 mV, or about 1.3% of 0.70 V, against the limit of 17.5 mV, so the grid holds the limit up to about
+twice the assumed power. The sign-off drop analysis at the workload's measured power decides.
+
+
+Seven-layer stack
+=================
+
+The product drops M8 and M9. ``scripts/make_platform.py`` derives a platform under ``build/platform/asap7_7m`` from
+the installed kit. It removes M8, M9, V7 and V8 from the technology LEF, the track setup, the RC setup, the OpenRCX
+rules and the KLayout layer map, and changes nothing else, so the kit's decks still apply. The flow and sign-off use
+it as their platform, signals and the grid share M1 to M7, and nothing is drawn on M8, M9 or their vias. The other
+blocks of the product will reuse the same script.
+
+
+Timing budgets
+==============
+
+At SS (0.63 V, 100 C) every path has 1111 ps less the 33 ps setup uncertainty, that is 1078 ps, and late derates of
+5% on cells and nets and 10% on the macros. Hold is checked at FF with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - Flop to flop
+     - 1078 / 1.05
+     - 1027 ps at nominal delay, clock-to-output and setup included
+   * - Macro read to flop
+     - 218 ps typical clock-to-output x 1.10 = 240 ps, (1078 - 240) / 1.05
+     - 798 ps for wires, compare logic and setup
+   * - Flop to macro input
+     - 50 ps typical setup x 1.10 = 55 ps, (1078 - 55) / 1.05
+     - 974 ps
+   * - Mesh stop ports
+     - (1111 - 500 - 33) / 1.05, with 500 ps outside
+     - about 550 ps inside
+   * - Sequencer ports
+     - (1111 - 722 - 33) / 1.05, with 722 ps outside
+     - about 350 ps (339 ps) from flop to pin or pin to flop
+   * - Register port on ``reg_clk``
+     - (4000 - 2000 - 33) / 1.05, with 2.0 ns outside
+     - 1873 ps
+   * - ``clk`` and ``reg_clk`` crossings
+     - ``set_max_delay`` without clock latency, no hold check
+     - 1.0 ns
+   * - Scan shift
+     - 10 ns period, ports at 5 ns
+     - ample
+
+Port budgets count from the mean clock arrival at the registers. The sequencer's 339 ps must therefore also absorb
+the difference between the clock's arrival at the east-edge registers and its mean arrival. Those registers stand at
+the east edge with strong drivers, and their skew is known only after clock tree synthesis.
+
+The three hazards are the decide stage (victim tree, predicted count and the same-set forward override in one cycle),
+the predictor's one-cycle loop, and the queue's select at depth 24, where the age matrix is largest. The read buses of
+each bank converge on the compare channel, and the fixed latency and the slot alternation leave no stage to spare for
+them.
+
+
+Size
+====
+
+The requirements make the queue depth the sizing parameter. The first synthesis sets ``QUEUE_DEPTH``, within 8 to 24,
+to the value whose cell count comes nearest 50,000, and timing must close at that depth. If the design is still short
+of 50,000 at depth 24, the planned size is corrected here, and nothing is added to reach it. The specification's cell
+limit for sign-off is 100,000, twice the planned size.
+
+The first synthesis gave N cells at depth 16 (N to be filled in from that run).
+
+
+Verification
+============
+
+The specification (*llc_tag interface* and this plan) and a transaction-level reference model in SystemVerilog
+(``llc_ref_model``) come before the RTL. The self-checking testbench is written from the specification, not from the
+RTL. Its scoreboard runs the reference model on every accepted request and fill done, and compares
+every response, command, credit and register read. The bench keeps to the rules of the channels (credits, the fill-done
+rate, the four-phase handshake) and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it drives and checks
+   * - ``test=workload``
+     - sustained traffic in phases (interleaved sets, one bank, with fills spread over both banks), which prints
+       ``FIGURE lookups_per_kcycle_interleaved``, ``lookups_per_kcycle_one_bank``, ``lookups_per_kcycle_with_fills``,
+       ``fills_per_kcycle`` and ``uncontended_latency_cycles``, and gives the activity for power
+   * - ``test=random,seed=1``
+     - random opcodes, sets, tags, fill dones and ``resp_ready``, checked against the model
+   * - ``test=random,seed=2``
+     - the same with another seed
+   * - ``test=sameset``
+     - back-to-back requests to one set (forwarding), fill dones against queued and selected requests, two misses to
+       one line, ``WRITEBACK`` and ``FLUSH`` against a pending fill
+   * - ``test=backpressure``
+     - ``resp_ready`` low for 1,000 cycles while fill dones arrive at the full allowed rate, then release
+   * - ``test=core_reset``
+     - ``rst_n`` in mid-traffic with fills outstanding, no response or credit afterwards that the bench did not cause,
+       a request and a fill done in the first cycle they are allowed after the reset
+   * - ``test=reg_reset``
+     - ``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases, an access in the first cycle
+       after the reset, and accesses across ``rst_n``
+   * - ``test=errors``
+     - each covered request bit flipped in turn with other transactions outstanding, unused opcodes, tag parity
+       through ``PARITY_INJECT``, a fill done to a way that is not pending, a fill-done FIFO overflow
+   * - ``test=predictor``
+     - a bypassed region that relearns, the forced insert every 32nd zero prediction, a lookup right behind an update
+       of its entry, a region that folds to the swept partial tag just after reset
+   * - ``test=victim``
+     - keys, ties from the LFSR start position across the wrap, invalid ways first, all ways pending
+   * - ``test=registers``
+     - reset values, read and write of every register, W1C, counter clear, unmapped and read-only addresses, the
+       effect of each ``CTRL`` bit
+
+``make model`` runs two Murphi models with Rumur outside CI (its C compiled with -O2 and -mcx16, idle fields
+undefined). The message model covers the mesh stop, the block and the sequencer at the smallest size at which requests
+collide: two banks of one set with two ways, two credits, a two-entry response FIFO, a one-entry fill FIFO and a short
+pipeline. Hit way and victim are free choices in it, and a message that a state does not expect is an error. It checks
+that every fill-pending way has exactly one fill on its way back, that credits are conserved, that responses of a set
+keep their order, that each command matches its response, that nothing is in flight during reset and the sweep, and
+that traffic drains. Three switches restore rejected choices (fill dones held by response space, a sequencer that keeps
+its fills over a reset, initial credits sharing a pulse with returned ones), and with any of them on the model must
+fail. The pipeline model follows one bank cycle by cycle, with its tables and only the stalls and forwarding stated
+here. A model that runs past five minutes is cut down, and this plan then says what it leaves out. Each
+counterexample becomes a directed case in the bench.
+
+Sign-off is ``signoff run signoff/llc_tag.toml`` in modes ``func`` and ``shift`` at corners SS, TT and FF. CI runs
+``signoff run --only lock,design,bench``, ``signoff run --early`` on the placed design, the flow through global
+placement, and our floorplan and scan check. ``make signoff`` rebuilds everything from a clean checkout and runs the
+whole sign-off with our own scripts.
+
+What is measured where
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Measured by
+   * - Throughput and latency
+     - the workload run's figures, held by the sign-off goals
+   * - Function, coverage and mutants
+     - the bench runs under sign-off, on RTL and netlists
+   * - Setup and hold in both modes at SS, TT and FF, port budgets, crossings
+     - sign-off timing and crossings, on extracted parasitics
+   * - Register skew at the port registers
+     - sign-off's clock check after clock tree synthesis
+   * - Static IR drop at most 2.5%
+     - sign-off's drop analysis at the workload's power, with the macro powers above
+   * - Strap track share on M6 and M7
+     - our grid check on the routed database
+   * - Layer count, nothing on M8 or M9
+     - our layer check on the GDS, and sign-off's top routing layer M7
+   * - SLVT share at most 25%
+     - our Vt check on the final netlist
+   * - Utilization, outline, pin sides, macro orientation, routing layers
+     - our floorplan check in CI, on the placed design
+   * - Eight chains shifting
+     - our scan shift simulation through every chain
+   * - No unknown control output after reset
+     - our four-state reset simulation (Icarus)
+   * - Size
+     - the first synthesis, and sign-off's structure check
