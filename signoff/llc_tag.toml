@@ -1,0 +1,74 @@
+# llc_tag sign-off: the implementation's part; the specification's limits are included
+
+include = "signoff/llc_tag.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/llc_tag/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/llc_tag/base/6_final.odb"
+gds = "build/flow/results/asap7/llc_tag/base/6_final.gds"
+
+# seven-metal platform derived by scripts/make_platform.py
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["flow/llc_tag.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/llc_tag.sdc"]
+
+# tag, count and predictor arrays
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the kit's Verilog model of this macro has other ports than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level*", "u_reg_port.done_level*"]
+reason = "the register port's request and done levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write*", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*", "u_reg_port.read_data*"]
+reason = "held access fields and read data are sampled only after the synchronized request or done level"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and are stitched into eight chains after global placement"
