@@ -9,8 +9,9 @@ PYTHON_EXE ?= python3
 FLOW_THREADS ?= 4
 PLATFORM_OUT = $(BUILD)/platform/asap7_7m
 
-# The platform's config.mk overwrites DONT_USE_CELLS, so the flop without a scan twin is added here.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform's config.mk overwrites DONT_USE_CELLS, so the flop without a scan twin is added here. Logic is
+# LVT alone: the placed design met the clock without RVT or SLVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 ORFS = env OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -344,10 +344,11 @@ def main():
     parser.add_argument("--results", required=True, help="the flow's results folder")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--dont-use", required=True, help="DONT_USE_CELLS as given on make's command line")
+    parser.add_argument("--stage", default="3_place", help="the placed database's stage name")
     parser.add_argument("--edit", help="a Tcl script applied to the placed database first (a deliberately bad case)")
     arguments = parser.parse_args()
     results = Path(arguments.results)
-    for name in ("2_1_floorplan.odb", "3_place.odb"):
+    for name in ("2_1_floorplan.odb", f"{arguments.stage}.odb"):
         if not (results / name).exists():
             sys.exit(f"FAIL: {results / name} is missing")
     settings = make_settings(arguments.config, arguments.dont_use)
@@ -366,7 +367,7 @@ def main():
     check.expect(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"starting utilization {start:.2f}% is about {UTILIZATION:.0f}%")
 
     print("placement")
-    facts = dump(results / "3_place.odb", arguments.edit)
+    facts = dump(results / f"{arguments.stage}.odb", arguments.edit)
     core, die, macros = check_floorplan(check, facts, settings)
     print("pins")
     check_pins(check, facts, core, die, macros)

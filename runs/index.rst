@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one flow run of the full design. Figures come from the flow's reports named in the run's record. Routing
+columns stay empty until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GP overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``d16``
+     - 8cd216a
+     - synthesis, depth 16
+     -
+     -
+     -
+     -
+     -
+     - 4,478 (synthesized)
+     - First synthesis and the queue depth
+   * - ``t1``
+     - 8cd216a, older predictor
+     - detailed placement
+     - +90.5
+     - 0
+     - -10.2
+     -
+     -
+     - 5,896
+     - First placement at depth 24
+   * - ``base``
+     - 8cd216a
+     - detailed placement
+     - +63.6
+     - 0
+     - -10.4
+     - 0.194
+     -
+     - 5,760
+     - First placement at depth 24
