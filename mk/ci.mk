@@ -1,9 +1,9 @@
-# Landing checks: bench and mutants through signoff, the flow through placement, early sign-off on the placed
-# database and the floorplan check. CI calls 'make ci' on a clean checkout.
+# Landing checks: bench, coverage, mutants and goals through signoff, the flow through placement, early
+# sign-off on the placed database and the floorplan check. CI calls 'make ci' on a clean checkout.
 
 CI_OUT = $(BUILD)/ci
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan
 
