@@ -18,7 +18,7 @@ ci:
 	@echo "$$(grep -c ' passed$$' $(CI_OUT)/steps.txt) passed, $$(grep -c ' failed$$' $(CI_OUT)/steps.txt) failed"
 	@! grep -q ' failed$$' $(CI_OUT)/steps.txt
 
-ci-function:
+ci-function: platform
 	signoff run signoff/llc_tag.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function
 
 ci-flow: check-platform check-platform-bad place
