@@ -3,8 +3,9 @@ Design review
 =============
 
 Before design work the plan was checked against the requirements alone, by working concrete cases through it and
-recomputing its budgets. Each finding below has the case that fails, its severity, the change now in the plan and
-the interface, and the bench run or flow run that covers it. Serious findings are covered by a named run.
+recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
+implementation, and the open rows are still without a fix. Each row has the case that fails, its severity, the change
+now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ the interface, and the bench run or flow run that covers it. Serious findings ar
      - serious
      - The response-space stop holds back requests only. A fill done makes no response and no command, and always
        takes its bank's slot.
-     - bench run ``test=backpressure`` (``resp_ready`` low for 1,000 cycles with fill dones at the full rate, no
+     - bench run ``+test=backpressure`` (``resp_ready`` low for 1,000 cycles with fill dones at the full rate, no
        overflow, every fill applied)
    * - R2
      - A miss sends a fill for set 6, way 3, and ``rst_n`` pulses. The sweep invalidates set 6 and a new miss takes
@@ -31,37 +32,40 @@ the interface, and the bench run or flow run that covers it. Serious findings ar
      - ``rst_n`` resets the slice's whole core domain, so the mesh stop and the sequencer drop their work in flight.
        ``fill_valid`` is ignored until the sweep ends, and a fill done for a way that is not ``FILL_PENDING`` is
        dropped and counted, never written.
-     - bench runs ``test=core_reset`` (reset in mid-traffic with fills outstanding) and ``test=errors`` (fill done to
-       a way that is not pending)
+     - bench runs ``+test=core_reset`` (reset in mid-traffic with fills outstanding, fill dones during the reset and
+       the sweep ignored) and ``+test=errors`` (fill done to a way that is not pending)
    * - R3
      - Queue entry 5 is valid and its clock gate opens only on a write. ``rst_n`` asserts with the gate shut, and
        after the sweep the stale entry is selected, answers a transaction that was never sent and returns an extra
        credit.
      - serious
      - The enable of every clock gate includes the synchronous reset.
-     - bench run ``test=core_reset`` (no response or credit after the reset that the bench did not cause), and the
-       four-state reset simulation
+     - bench run ``+test=core_reset`` (no response or credit after the reset that the bench did not cause). The
+       four-state reset simulation is not written yet.
    * - R4
      - With channels of 24 um (compare) and 14 um (count) the band was 242.4 um wide, while about 5,100 um² of cells
        give a 52%, 3:2 core of 240 x 160 um. The 84 um macros also did not fit a south half of 80 um.
      - serious
-     - Channels of 20 and 10 um, a band of 230.44 um with halos along an 84 um south strip, pins above the band, and
-       the rule that the arrangement is redesigned, never the utilization, if the band does not fit.
-     - the first floorplan run, and the floorplan check in CI (utilization, outline, band inside the core, pin sides)
+     - Channels of 20 and 10 um, a band of 226.44 um along an 84 um south strip, side pins above the macros, and the
+       rule that the arrangement is redesigned, never the utilization, if the band does not fit.
+     - the floorplan check in CI on run ``base`` (61 of 61 items, core 243.1 x 161.7 um, 52.1% at the floorplan,
+       8.33 um left at each end of the band)
    * - R5
      - The unit table added to about 36,000 cells while the plan expected a total near 50,000, so the depth rule
        would always have picked 24, the depth already named as a timing hazard.
      - serious, fixed in part
-     - The estimate now reads 38,000 cells at depth 16. The rule that sets ``QUEUE_DEPTH`` within 8 to 24 nearest
-       50,000 cells stands, because the requirements make the queue depth the sizing parameter. Timing must close at
-       the chosen depth, and the planned size is corrected if depth 24 still falls short, with nothing added.
-     - the first synthesis (cells at depth 16, the chosen depth and its count), and placed timing at that depth
+     - The estimate was corrected to 38,000 cells at depth 16, and the rule that sets ``QUEUE_DEPTH`` nearest 50,000
+       stood, because the requirements make the queue depth the sizing parameter. The first synthesis gave 32,912
+       cells at depth 16 and 34,732 at 24, so ``QUEUE_DEPTH`` is 24 and the planned size is corrected to about
+       35,000 cells, with nothing added.
+     - runs ``d16`` and ``base`` (first synthesis, commit 8cd216a), and placed timing of run ``base`` at depth 24
+       (+63.6 ps)
    * - R6
      - A region predicted zero has its 32nd line inserted with average 0. The line is hit once and evicted, and the
        floored mean (0 + 1) / 2 writes 0 again, so a region reused once per residency stays bypassed.
      - serious
      - The mean is rounded toward the current count, (a + c + (c > a)) >> 1, in the RTL and the reference model.
-     - bench run ``test=predictor`` (the region relearns to 1 and stops bypassing)
+     - bench run ``+test=predictor`` (the region relearns to 1 and stops bypassing)
    * - R7
      - ``reg_rst_n`` asserts just after a write has passed to the core. A synchronous reset cleared the address and
        data while the core sampled them, so part of the value could land in another register, or the write completed
@@ -69,8 +73,8 @@ the interface, and the bench run or flow run that covers it. Serious findings ar
      - serious
      - The crossing's holding flops have no reset. An access already passed to the core completes there exactly once
        and is not acknowledged, and the port takes no new access until the core side is idle.
-     - bench run ``test=reg_reset`` (``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases,
-       then an access in the first cycle after the reset)
+     - bench run ``+test=reg_reset`` (``reg_rst_n`` at each ``reg_clk`` cycle of a write and of a read, at several
+       ``clk`` phases, then an access in the first cycle after the reset)
    * - R8
      - A bit of ``req_txn`` flips, so transaction 12'h005 arrives as 12'h004 with bad parity. An error answer with
        ``resp_txn`` 12'h004 retires the real 12'h004 early, and 12'h005 never gets a response.
@@ -78,21 +82,51 @@ the interface, and the bench run or flow run that covers it. Serious findings ar
      - Parity groups follow the fields, with ``req_parity[0]`` over ``req_txn`` alone. An error there cannot be
        attributed, so the answer sets ``resp_hit`` as a fatal mark and ``STATUS.FATAL``, and the mesh stop treats it
        as a link error that needs ``rst_n``. Errors in the other groups are answered against ``resp_txn``.
-     - bench run ``test=errors`` (each covered bit flipped in turn with other transactions outstanding)
+     - bench run ``+test=errors`` (each covered bit flipped in turn with other transactions outstanding)
    * - R9
      - At depth 8, eight fill dones to bank 0 hold bank 0's requests in the queue until every credit is taken, so bank
        1's slots go idle and eight fills cost twelve slots.
      - minor
      - The throughput with fills is stated for fills spread over both banks.
-     - bench run ``test=workload`` (its fill phase spreads fills over both banks), also run at depths 8 and 24
+     - bench run ``+test=workload`` at depth 24 (its fill phase spreads fills over both banks). It has not been run
+       at depth 8.
    * - R10
      - The sweep wrote every predictor entry with the same partial tag, so a region that folds to it matched all eight
        ways, and updates and lookups could pick different copies.
      - minor
      - Each predictor entry has a valid bit in flops beside the pseudo-LRU bits, cleared by reset, and only valid
        entries match.
-     - bench run ``test=predictor`` (a region that folds to the swept partial tag, looked up just after reset, misses
+     - bench run ``+test=predictor`` (a region that folds to the swept partial tag, looked up just after reset, misses
        in the predictor)
+   * - R11
+     - After a reset the mesh stop sends a request with its first credit, and the bank selects it while initial
+       credits are still being returned. The selected entry's credit and an owed initial credit fell due in one
+       cycle and went out as one pulse, so the mesh stop stayed a credit short for good.
+     - serious
+     - ``req_queue`` counts the owed credits and sends one a cycle. A selected entry's credit goes out in the cycle
+       after the selection and the owed one waits, so two credits never share a pulse.
+     - bench run ``+test=core_reset``, which found it (a request in the first cycle after the first credit), and the
+       credit count that every run checks
+   * - R12
+     - ``rst_n`` is held low for 3 ``clk`` cycles just after the core performed a register write. The core leaves
+       reset while the ``reg_clk`` side's request level is still high, sees it again and performs the write a second
+       time, after the reset, although it was acknowledged before it. The register then holds the written value where
+       the reset value is due.
+     - serious
+     - ``rst_n`` must be held low for at least 8 ``clk`` cycles, so the request level of an acknowledged access has
+       fallen before the core's synchronizer leaves reset. *llc_tag interface* gives the outcome for each
+       ``reg_clk`` cycle of an access.
+     - bench run ``+test=reg_reset`` (accesses across ``rst_n``). It still holds ``rst_n`` low for 3 cycles there and
+       accepts either outcome after the first cycles, so the outcome by cycle is not checked yet.
+   * - R13
+     - The plan resolved the predictor update one operation ahead in the later lookup's decide stage. Update match,
+       forward select, predicted count, zero test and bypass choice then came ahead of the victim fields and the
+       write data in the same cycle.
+     - serious
+     - The lookup's match stage settles that update a cycle early against its own read data, so the predicted count
+       leaves a register through one mux. The update two operations ahead comes through the pending write register.
+     - bench run ``+test=predictor`` (a lookup right behind an update of its entry), and placed timing of run
+       ``base`` (+63.6 ps, worst path in a bank's forward select)
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
@@ -100,4 +134,12 @@ the interface, and the bench run or flow run that covers it. Serious findings ar
      - open
      - The sequencer registers stand at the east edge with strong drivers. Nothing more can be decided before clock
        tree synthesis.
-     - sign-off's port register skew check after clock tree synthesis
+     - sign-off's port register skew check after clock tree synthesis (not run yet)
+   * - Open
+     - The VSS feed pads start 50 um from the die's corner, half a pitch after VDD's, so the west 45.6 um of the core
+       has no VSS feed. With M6 straps of 0.288 um every 5.4 um, the plan's drop estimate for VSS is at least 23.5 mV
+       against 17.5 mV at the assumed 60 mW.
+     - serious
+     - None yet. The straps use about half of their track limit, so a denser grid or VSS feed points nearer the
+       edges are possible.
+     - sign-off's drop analysis at the workload's power (not run yet)

@@ -7,4 +7,4 @@ llc_tag documentation
 * `llc_tag implementation plan <plan.html>`_ gives the pipeline, clocks and test, memories, floorplan, power grid,
   timing budgets, size and verification.
 * `Design review <design_review.html>`_ lists the findings on the plan and the runs that cover them.
-* `Integration notes <integration.html>`_ tell the chip what it needs to place and connect the block.
+* `llc_tag integration notes <integration.html>`_ give what the chip needs to place, connect and clock the block.

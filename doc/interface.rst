@@ -380,7 +380,7 @@ section Timing budgets.
      - read data, 0 after a write, meaningful while ``reg_ack`` is high
 
 The top-level parameter ``QUEUE_DEPTH`` sets the number of request queue entries, and so the number of credits. It
-lies between 8 and 24, and its value is fixed by the first synthesis (see *llc_tag implementation plan*, section Size).
+may lie between 8 and 24 and is 24 in this design (see *llc_tag implementation plan*, section Size).
 
 
 Request channel
@@ -391,12 +391,12 @@ when it holds a credit, and each request spends one. Requests may follow each ot
 is *accepted* at the rising edge of ``clk`` at which ``req_valid`` is high, and all its fields are sampled at that edge.
 A request sent without a credit is a protocol violation, and its outcome is undefined.
 
-After reset and the initialization sweep the block returns ``QUEUE_DEPTH`` credits. From then on an entry returns its
+After reset and the initialization sweep the block owes ``QUEUE_DEPTH`` credits. From then on an entry returns its
 credit when it leaves the queue, which is when its bank selects it for lookup. Each credit is a one-cycle pulse of
-``req_credit``, and at most one pulse is sent per cycle. Credits that fall due in the same cycle (an initial credit
-and a selected entry's credit, say) are kept in a count and sent in the following cycles, so a credit is never
-merged or lost. Since reset, the number of pulses equals ``QUEUE_DEPTH`` plus the number of entries that have left the
-queue. A mesh stop must count the initial pulses rather than assume a depth.
+``req_credit``, and at most one pulse is sent per cycle. The owed credits are counted and sent one a cycle, and a
+selected entry's credit goes out in the cycle after its selection. Two credits never merge into one pulse (see Where
+requests meet). Once no credit is owed, the number of pulses since reset equals ``QUEUE_DEPTH`` plus the number of
+entries that have left the queue. A mesh stop must count the initial pulses rather than assume a depth.
 
 Each parity bit covers one field group, with even parity, so that a group is good when the XOR of its bits and its
 parity bit is 0.
@@ -448,9 +448,9 @@ Fill-done channel
 The fill-done channel is valid only. The sequencer sends one fill done for each ``FILL`` command once the data is in
 the way, naming the set, the way and the line's new state. It must leave at least one idle cycle between two fill
 dones, so ``fill_valid`` is never high in two consecutive cycles. A fill done is sampled at a rising edge at which
-``fill_valid`` is high and waits in a four-entry FIFO of its bank. A bank's FIFO that holds four fill dones takes no
-more, even at an edge at which one leaves it, and a fill done that finds it full is dropped and counted (see Errors).
-Section Lookup gives the effect of a fill done.
+``fill_valid`` is high (its edge 0), is written into a four-entry FIFO of its bank at edge 1, and can be selected from
+edge 2, ahead of every request that waits for the same slot. A fill done that finds the FIFO full is dropped and
+counted (see Errors and Where requests meet). Section Lookup gives the effect of a fill done.
 
 
 Latency, throughput and order
@@ -521,7 +521,8 @@ A miss of a ``READ`` or ``WRITEBACK`` steps the bank's LFSR and chooses a victim
 ``FILL_PENDING`` (see Replacement and prediction). When every way is ``FILL_PENDING`` the request passes through.
 Otherwise the predictor gives the predicted count p. When p is 0 and ``CTRL.BYPASS_ENABLE`` is set, the bank's 5-bit
 insert counter steps, and the request is bypassed unless the counter was 31 before the step, in which case it is
-inserted anyway. When p is 0 and ``BYPASS_ENABLE`` is clear, the request is allocated and the counter does not step.
+inserted anyway. The counter is 0 after reset, so the 32nd zero prediction of a bank after reset is inserted. When p
+is 0 and ``BYPASS_ENABLE`` is clear, the request is allocated and the counter does not step.
 An allocation writes the victim way with the request tag, state ``FILL_PENDING``, current count 0 and average count
 p. If vs was ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` and the victim is not parity-failed, the predictor is updated for
 the evicted line.
@@ -686,8 +687,10 @@ does not step the LFSR and does not touch the predictor.
      - none
      - ``FILL_DROPS``
 
-Every write of a way recomputes its parity, and the other ways of the set are written back as they were read. A
-parity-failed way therefore stays failed until it is allocated.
+An operation writes back only the rows that it changes: the row of the tag macro that holds the changed way, the
+count row, or both. In such a row the changed way gets its new value, with its parity recomputed, and every other way
+is written back as it was read. A ``READ`` hit changes only the current count, so it writes the count row and no tag
+row. A parity-failed way therefore stays failed until it is allocated.
 
 
 Replacement and prediction
@@ -915,9 +918,8 @@ Registers
 =========
 
 Registers are 32 bits wide at byte addresses, word aligned. ``reg_addr[1:0]`` is ignored and ``reg_addr[15:2]`` is
-decoded in full. Unmapped addresses read 0. Writes to them and to ``ID`` are ignored, and a write to ``STATUS``
-clears those of bits 0 to 2 that are written as 1. Every register lives in the core domain and is reset by ``rst_n``
-alone.
+decoded in full. Unmapped addresses read 0, and writes to them and to ``ID`` are ignored. Every register lives in the
+core domain and is reset by ``rst_n`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -1027,7 +1029,8 @@ alone.
      - the event counters count
    * - 3
      - ``PARITY_INJECT``
-     - every tag entry written stores bit 30 inverted, which makes a parity-failed way for test
+     - the entry that an operation changes (allocation, applied fill done, ``WRITEBACK`` or ``FLUSH`` hit) is
+       stored with bit 30 inverted, which makes a parity-failed way for test
 
 .. list-table:: STATUS (other bits read 0)
    :header-rows: 1
@@ -1038,21 +1041,24 @@ alone.
      - Meaning
    * - 0
      - ``FATAL``
-     - an error request had bad ``req_txn`` parity, W1C
+     - an error request had bad ``req_txn`` parity
    * - 1
      - ``FILL_OVERFLOW``
-     - a fill done found its FIFO full, W1C
+     - a fill done found its FIFO full
    * - 2
      - ``TAG_PARITY``
-     - a lookup read a parity-failed way, W1C
+     - a lookup read a parity-failed way
    * - 3
      - ``INIT_DONE``
-     - the initialization sweep has finished, RO
+     - the initialization sweep has finished (read only)
 
-A counter is 32 bits wide, wraps, and counts only while ``CTRL.COUNT_ENABLE`` is 1. Writing a counter, with any data,
-clears it, and an event in the cycle of the clearing write is still counted, so the counter then reads 1. Each kind of
-event happens at most once per cycle, because the banks decide in alternate cycles. The status bits are set whatever
-``COUNT_ENABLE`` holds, and a set in the same cycle as a clear wins.
+``PARITY_INJECT`` never changes the other entries of a row, which are written back as read, and the initialization
+sweep writes good parity whatever ``CTRL`` holds.
+
+Bits 0 to 2 of ``STATUS`` are sticky. Each is set by its event, whatever ``COUNT_ENABLE`` holds, and stays set until
+``rst_n`` or a write of ``STATUS`` with that bit 1. A counter is 32 bits wide, wraps, and counts only while
+``CTRL.COUNT_ENABLE`` is 1. Writing a counter, with any data, clears it. Each kind of event happens at most once per
+cycle, because the banks decide in alternate cycles.
 
 Register port protocol
 ----------------------
@@ -1061,18 +1067,23 @@ The register port uses a four-phase handshake on ``reg_clk``. The master raises 
 ``reg_addr`` and ``reg_wdata`` stable, and keeps them so while ``reg_req`` is high. The block performs the access once
 in the core domain and then raises ``reg_ack``, with ``reg_rdata`` stable while ``reg_ack`` is high. The master then
 drops ``reg_req``, and the block drops ``reg_ack``. The master raises ``reg_req`` again only after it has seen
-``reg_ack`` low. An access takes a few cycles of each clock (about two ``reg_clk`` and four ``clk`` cycles each way).
-This is not a specified figure, so a master must always wait for ``reg_ack``. The port can be used from the first
-cycle after ``rst_n`` rises, during the initialization sweep too.
+``reg_ack`` low. The port can be used from the first cycle after ``rst_n`` rises, during the initialization sweep too.
+
+We number the ``reg_clk`` cycles of an access from the one in which ``reg_req`` rises, cycle 0. The port takes the
+request at the rising edge that ends cycle 0. With the functional clocks (1.111 ns and 4.0 ns) the core performs the
+access 3.3 to 4.4 ns later, and ``reg_ack`` rises 12 to 16 ns after the request was taken, at the end of cycle 3 or
+cycle 4. These times fix the outcome of a reset during an access (see section Register access across a reset). A
+master must still wait for ``reg_ack`` rather than count cycles.
 
 
 Reset and initialization
 ========================
 
 ``rst_n`` resets the whole core domain of the slice. The mesh stop and the data sequencer reset with it and drop their
-own work in flight. A domain's clock must run during its reset, and a reset must last at least one cycle of that clock. The
-core domain's flops take the reset at the first rising edge of ``clk`` at which ``rst_n`` is low, and the internal
-reset ends two edges after ``rst_n`` rises.
+own work in flight. ``rst_n`` must be held low for at least 8 cycles of ``clk``, which the register port needs (see
+below), and ``reg_rst_n`` for at least one cycle of ``reg_clk``. A domain's clock must run during its reset. The core
+domain's flops take the reset at the first rising edge of ``clk`` at which ``rst_n`` is low, and the internal reset
+ends two edges after ``rst_n`` rises.
 
 A core reset drops every request, fill done and response in flight, returns every register to its reset value and
 clears the counters. After it ends, each bank writes all 256 rows of its tag and count arrays to zero (``INVALID``,
@@ -1080,18 +1091,62 @@ tag 0, good parity, counts 0), one row per cycle, and clears its predictor. This
 cycles. When it ends, ``STATUS.INIT_DONE`` is set, fill dones are taken again, and the ``QUEUE_DEPTH`` initial credits
 follow, one per cycle. Fill dones are taken no later than the edge that launches the first credit.
 
+Register access across a reset
+------------------------------
+
 A ``reg_rst_n`` alone resets the register port's side in ``reg_clk`` and leaves the core domain and every register
 unchanged. An access that had already been passed to the core completes there exactly once and is not acknowledged.
-The port takes no new access until the core side is idle again. A ``reg_req`` that is high when the port becomes idle
-is a new access, so a master that holds ``reg_req`` through the reset has its access performed a second time.
+The outcome depends on the cycle of the access in which ``reg_rst_n`` asserts.
 
-A ``rst_n`` alone during a register access resets the core side of the port. The access is then performed after the
-core leaves reset (a second time if it had been performed before the reset) and acknowledged normally, so a read
-acknowledged in this way returns the value after the reset. An access started while ``rst_n`` is low waits and
-completes after ``rst_n`` rises.
+.. list-table:: ``reg_rst_n`` during an access
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Outcome
+   * - 0
+     - the request is not taken
+   * - 1 to 3
+     - performed once in the core, not acknowledged
+   * - 4
+     - either outcome of the rows above and below
+   * - 5 and later
+     - performed and acknowledged before the reset
+
+After a ``reg_rst_n`` the port takes a new ``reg_req`` once the core side is idle. A ``reg_req`` that is high then is
+a new access, so a master that holds ``reg_req`` through the reset has its access performed a second time.
+
+A ``rst_n`` alone during an access resets the core side of the port, while the ``reg_clk`` side keeps the request. The
+access is performed before the reset, after it, or both, and the acknowledge carries the read value of the last
+performance. A write that is performed only before the reset is undone by it. The acknowledge path runs on
+``reg_clk``, so ``reg_ack`` may still rise up to about 9 ns after ``rst_n`` asserts, for an access that the core
+performed just before.
+
+.. list-table:: ``rst_n`` during an access
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Outcome
+   * - 0 and 1
+     - performed once, after the reset, and acknowledged with the value after the reset
+   * - 2
+     - performed before the reset and acknowledged with the value before it, or performed (again) after the reset and
+       acknowledged with the value after it
+   * - 3 and 4
+     - performed before the reset and acknowledged with the value before it
+   * - 5 and later
+     - acknowledged before the reset
+
+The rows follow from the times in section Register port protocol. A ``rst_n`` that asserts in the last 0.7 ns of
+cycle 1 can come after the core has performed the access, and then the outcome is that of cycle 2. An access started
+while ``rst_n`` is low waits and completes after ``rst_n`` rises.
 
 With both resets, an access in flight is lost and not acknowledged. A new access can start once ``reg_rst_n`` is high,
 and if ``rst_n`` is still low it completes after ``rst_n`` rises.
+
+Ports during a reset
+--------------------
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -1118,10 +1173,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - ignored, the fill done is neither queued nor counted
      - unaffected
    * - ``reg_req``
-     - held pending until the core leaves reset
+     - held pending until the core leaves reset (the sweep does not hold it)
      - not taken
    * - ``reg_ack``
-     - not raised for a pending access, and an acknowledge already high falls when ``reg_req`` falls
+     - while ``rst_n`` is low, raised only for an access performed just before ``rst_n`` asserted, and an acknowledge
+       already high falls when ``reg_req`` falls
      - 0
    * - ``reg_rdata``
      - meaningful only while ``reg_ack`` is high
@@ -1210,6 +1266,8 @@ Requests and fill dones that share a set, a way, a FIFO or a register are resolv
    * - Two fill dones to one bank
      - Applied in arrival order, one per select slot. They can never arrive in the same cycle. If both name the same
        way, the first applies and the second is dropped and counted in ``FILL_DROPS``.
+   * - A fill done that arrives at a full FIFO at the edge at which its bank takes one out
+     - Dropped and counted in ``FILL_OVERFLOWS``, because fullness is judged on the FIFO before the edge.
    * - Fill dones and a full response FIFO
      - Fill dones are selected regardless of ``resp_ready``.
    * - An update and a later lookup of the same predictor set
@@ -1217,17 +1275,18 @@ Requests and fill dones that share a set, a way, a FIFO or a register are resolv
        separate.
    * - An error request among requests of its set
      - It takes its place in the order and changes nothing.
-   * - An initial credit and a selected entry's credit in one cycle
-     - Both are returned, one cycle apart.
+   * - An owed credit and a selected entry's credit in one cycle
+     - Both are returned as separate pulses, the selected entry's first and the owed one in the next cycle without a
+       selection.
    * - A write of ``CTRL`` or ``DEFAULT_COUNT`` during traffic
      - The write takes effect at one core edge. Requests accepted after ``reg_ack`` rises for the write see the new
        value, and those whose responses were launched before ``reg_req`` rose saw the old one. A request in between
        may see either.
    * - A counter write and an event in the same cycle
-     - The counter is cleared and the event counted, so it reads 1.
-   * - A ``STATUS`` clear and a new error in the same cycle
+     - The counter is cleared and the event counted, so it reads 1 afterwards and no event is lost.
+   * - A ``STATUS`` bit set and cleared in the same cycle
      - The bit stays set.
    * - A register read during traffic
      - Returns the value at the core edge at which the access is performed.
    * - A register access across ``rst_n`` or ``reg_rst_n``
-     - As given in section Reset and initialization.
+     - As given in section Register access across a reset.

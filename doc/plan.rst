@@ -4,7 +4,7 @@ llc_tag implementation plan
 
 ``llc_tag`` is built as one flat level with the top module ``llc_tag``, in hand-written SystemVerilog, on ASAP7 with
 M8 and M9 removed, at 900 MHz. The flow is OpenROAD-flow-scripts with our own floorplan, grid, clock, scan and repair
-steps as Tcl hooks. The block has about 50,000 cells and ten macros. At that size a flat run takes one to two hours,
+steps as Tcl hooks. The block has about 35,000 cells and ten macros. At that size a flat run takes one to two hours,
 and the two banks are small enough that hardening a bank would add abstracts and budget splits without saving a run.
 
 What the block does at its ports is specified in *llc_tag interface*. This plan specifies how it is built, and derives
@@ -62,16 +62,18 @@ Units
      - ``sram_tag``, ``sram_count``, ``sram_pred``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
      -
 
-The estimates add to about 38,000 cells at depth 16 before scan replacement.
+The estimates add to about 38,000 cells at depth 16 before scan replacement. The first synthesis came out lower
+(section Size).
 
 
 Pipeline
 ========
 
 Each bank owns the select slot at every other edge. Each bank has a slot flop that toggles every cycle, and reset
-starts the two in opposite states, so the banks take turns. A bank reads its tag and count macros in the cycle after its select slot and writes them
-back four edges after selection, which falls on its own parity again. Reads and writes of one bank's single-port
-macros therefore never meet, and set-interleaved traffic gets one lookup per cycle. Edges count from acceptance.
+starts the two in opposite states, so the banks take turns. A bank reads its tag and count macros in the cycle after
+its select slot and writes them back four edges after selection, which falls on its own parity again. Reads and
+writes of one bank's single-port macros therefore never meet, and set-interleaved traffic gets one lookup per cycle.
+Edges count from acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -96,23 +98,33 @@ macros therefore never meet, and set-interleaved traffic gets one lookup per cyc
      - tag, count and predictor macros sample the set
    * - 4
      - compare
-     - per way tag match, parity, state and key, same-set forward compare, predictor partial-tag match
+     - forward override of the previous operation's way, per way tag match, parity, state and key class, the least
+       key class, predictor match and predicted count
    * - 5
      - decide
-     - hit way or victim, predicted count, bypass and insert counter, response, command and row write data
+     - hit way or victim by the rotated tie-break, bypass and insert counter, response and command fields, the
+       changed entry and counts, the forward select for the next operation
    * - 6
      - write, out
-     - tag and count rows written, response FIFO and command register loaded
+     - tag and count rows formed and written, response FIFO and command register loaded
 
 The pipeline meets the latency limit of seven cycles with nothing to spare, so an added stage would need a queue
 bypass from the input register straight to select.
 
 The write of operation N lands at edge 6, while operation N+1 of the same bank has already read at N's edge 5. When
-N+1 is to the same set and N changed a way, the compare stage replaces that one way (tag, state, parity and counts)
-with N's write data before the victim tree and before N+1's own write data. Only this one operation is forwarded,
-because N+2 reads after N's write. Take two ``READ`` misses to one line, back to back in a bank. N allocates way 5
-and writes it ``FILL_PENDING`` at edge 6, while N+1 read the old way 5 at edge 5. N+1's compare stage takes way 5
-from N's write data, finds the tag, and answers a hit under fill.
+N+1 is to the same set and N changed a way, N+1's compare stage replaces that one way (tag, state, parity and counts)
+with N's write data before anything else looks at it. N's decide stage registers which way that is, so the override
+is a 2:1 select per way in front of the compare logic. Only this one operation is forwarded, because N+2 reads after
+N's write. Take two ``READ`` misses to one line, back to back in a bank. N allocates way 5 and writes it
+``FILL_PENDING`` at edge 6, while N+1 read the old way 5 at edge 5. N+1's compare stage takes way 5 from N's write
+data, finds the tag, and answers a hit under fill.
+
+The compare stage also sorts the ways into key classes (class 0 for invalid and parity-failed ways, class k for a
+valid way that expects k - 1 more hits) and registers the least class that has a member. The minimum over sixteen
+keys is therefore known at decide, which is left with the tie-break among the ways of that class, rotated to start at
+the LFSR position, and one-hot selects of the hit or victim way's fields. The decide registers hold only the changed
+entry, its counts and which way changed. The row to write back is formed in the write cycle from them and from the
+compare registers, which still hold N's row then, because the bank's next compare loads two edges later.
 
 A fill done runs through the same stages. It is never held back by response space, because it makes no response and
 no command. It costs its bank one slot.
@@ -120,14 +132,21 @@ no command. It costs its bank one slot.
 Predictor pipeline
 ------------------
 
-A lookup reads the predictor at edge 3 in the bank's read slot, matches at edge 4 and is used at edge 5. An update
-knows its victim at edge 5, reads at edge 6 in the other slot, matches at edge 7 and writes at edge 8 from a pending
-write register. A later lookup of the bank reads either after that write, or while the update waits in the pending
-write register, which then corrects the lookup's data. The operation right behind an update reads before the update
-has even matched, so its decide stage takes the update's match result in the same cycle. That path (update match,
-forward select, predicted count, bypass choice, decide register) is the predictor's one-cycle loop, and it is one of
-the three timing hazards of the block. The valid and pseudo-LRU flops change with the write, so an update sees every
-earlier one of its bank.
+A lookup reads the predictor at edge 3 in the bank's read slot and matches at edge 4, where its result is
+registered. The decide stage gets the predicted count through one mux after that register (the result, or
+``DEFAULT_COUNT`` on a miss). An update knows its victim at edge 5, reads at edge 6 in the other slot, matches at
+edge 7, where the valid and pseudo-LRU flops and a pending write register load, and writes the macro at edge 8.
+
+A later lookup of the same bank reads at edge 5, 7, 9 or later, counted in the edges of the operation that made the
+update, and sees the update in one of three ways. A lookup that reads at edge 9 or later reads the written macro. One
+that reads at edge 7, before the write, gets the entry from the pending write register in place of its read data. One
+that reads at edge 5 is in its match stage in the cycle in which the update is presented, and both see the same set
+contents, because no write to the set lands in between. That match stage therefore settles the update against the
+lookup's data in the same cycle. An update that hits the lookup's entry gives it the new mean, an update that
+allocates the lookup's partial tag gives its current count, and an allocation over the entry that the lookup matched
+turns the lookup into a miss. This same-entry path is the predictor's one-cycle loop. Settling it at the match stage,
+a cycle before decide, keeps it out of the decide stage. The valid and pseudo-LRU flops change with the match, so an
+update sees every earlier one of its bank.
 
 Queue and credits
 -----------------
@@ -135,16 +154,18 @@ Queue and credits
 The request queue is one pool of ``QUEUE_DEPTH`` entries shared by the banks. An age matrix holds one bit for each
 pair of entries, and the oldest valid entry of each bank is registered as a one-hot select, so an entry written at one
 edge can be selected at the next and a head is an AND-OR of the entries. An entry returns its credit when it is
-selected. Credits owed are counted and sent one per cycle. The credit loop (select, credit pulse, the mesh stop's next
-request, input register, queue, select) takes about five cycles, so even the smallest queue of 8 sustains one lookup
-per cycle. The queue depth changes only the size, not the throughput.
+selected. After the sweep a count holds the ``QUEUE_DEPTH`` initial credits and sends one a cycle. A selected entry's
+credit is sent in the next cycle, and in that cycle the owed credit waits, so two credits never share a pulse. The
+credit loop (select, credit pulse, the mesh stop's next request, input register, queue, select) takes about five
+cycles, so even the smallest queue of 8 sustains one lookup per cycle. The queue depth changes only the size, not the
+throughput.
 
 Response backpressure
 ---------------------
 
-The response FIFO has eight entries, the output register that drives ``resp_*`` and seven behind it. One count holds
-the entries in the FIFO plus the requests selected but not yet pushed, and select takes a request only while that
-count is below eight. With ``resp_ready`` high at most four requests are between select and the FIFO, the head
+The response FIFO has eight entries, the output register that drives ``resp_*`` and seven behind it. One counter
+holds the entries in the FIFO plus the requests selected but not yet pushed, and select takes a request only while
+that count is below eight. With ``resp_ready`` high at most four requests are between select and the FIFO, the head
 leaves every cycle, and select never waits. Commands have no backpressure.
 
 
@@ -184,10 +205,20 @@ Clocks, resets and modes
      - its own ``reset_sync``, likewise bypassed by ``scan_mode``
 
 The register port's crossings run through ``sync_2ff`` synchronizers. A request level goes from ``reg_clk`` into the
-core, and a done level comes back. The address, data and write flag wait in ``reg_clk`` flops with no reset, and the
-read data in ``clk`` flops with no reset. Each is sampled only when a synchronized level qualifies it, and each
-crossing is bounded by ``set_max_delay`` of 1.0 ns. The holding flops have no reset so that a reset on one side never
-changes fields that the other side is sampling.
+core, and a done level comes back. The address, data and write flag wait in ``reg_clk`` flops with no reset. When the
+synchronized request level rises, the core copies them into ``clk`` flops, one cycle before the access is performed,
+so every crossing runs from one flop to one flop and the register decode stays in the core domain. The read data
+waits in ``clk`` flops with no reset. Each holding flop is sampled only when a synchronized level qualifies it, and
+each crossing is bounded by ``set_max_delay`` of 1.0 ns. The holding flops have no reset so that a reset on one side
+never changes fields that the other side is sampling.
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles because of this crossing. A core reset leaves the
+``reg_clk`` side's request level high until the done level of an access performed before the reset reaches it, at
+most 16 ns after the request was taken. The core's request synchronizer samples again no earlier than three ``clk``
+edges after ``rst_n`` rises, so with 8 cycles of reset that is at least 11.1 ns after ``rst_n`` asserted, and by then
+the request level of an acknowledged access has fallen. With a shorter reset the core could see the old request level
+and perform an access a second time after it was acknowledged. *llc_tag interface*, section Register access across a
+reset, gives the outcomes.
 
 Clock gating and test
 ---------------------
@@ -201,7 +232,8 @@ Scan uses eight chains that shift at 100 MHz in mode ``shift``. A flow script re
 synthesis and stitches the chains by location after global placement. No chain ends on a synchronizer's first stage.
 In ``scan_mode`` the reset synchronizers are bypassed, so the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
 the register port's flops take ``clk`` through the test clock mux (``clock_mux``). All chains thus run on one clock and
-need no lockup latches. The RTL declares the scan ports and ties ``scan_out`` low until scan insertion.
+need no lockup latches. The kit has no mux cell, so ``clock_mux`` is an ``AO22x2`` with an ``INVx1`` that drives its
+functional select. The RTL declares the scan ports and ties ``scan_out`` low until scan insertion.
 
 
 Memories
@@ -244,10 +276,10 @@ Floorplan
 Core size
 ---------
 
-The core is 52% full at the floorplan, counting cells after scan replacement and macros, with a width to height
-ratio of 3:2. We expect roughly 6,000 of the 38,000 cells to be flops, which become ``SDFHx1`` scan flops of 0.36 um². The other
-32,000 cells average about 0.105 um². That gives about 5,500 um² of cells. The ten macros take 4 x 2,793.0 + 2 x
-1,404.5 + 4 x 234.1 = 14,917 um².
+The core is 52% full at the floorplan, counting cells after scan replacement and macros, with a width to height ratio
+of 3:2. The first synthesis at depth 24 gave 34,732 cells of 4,807 um² (run ``base``). Scan replacement turns 7,382
+flops into ``SDFHx1`` scan flops, which are 1.35 um wide against 1.08 um for ``DFFHQNx1``. That adds about 540 um², so
+the cells take about 5,350 um². The ten macros take 4 x 2,793.0 + 2 x 1,404.5 + 4 x 234.1 = 14,917 um².
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +288,26 @@ ratio of 3:2. We expect roughly 6,000 of the 38,000 cells to be flops, which bec
    * - Figure
      - Value
    * - Core area
-     - (5,500 + 14,917) / 0.52 = 39,264 um²
+     - (5,350 + 14,917) / 0.52 = 38,975 um²
    * - Core width
-     - sqrt(39,264 x 1.5) = 242.7 um
+     - sqrt(38,975 x 1.5) = 241.8 um
    * - Core height
-     - 242.7 / 1.5 = 161.8 um
-   * - Die
-     - core plus 2 um on every side, 246.7 x 165.8 um
+     - 241.8 / 1.5 = 161.2 um
+   * - Flow, run ``base``
+     - core 243.1 x 161.7 um, 52.1% full at the floorplan, die 247.2 x 166.1 um
 
-These figures are recomputed from the first synthesis.
+The flow sizes the core from the netlist as it stands at the floorplan, which comes out about 1% larger than our
+figure. The positions below are those of run ``base``.
 
 Macro band
 ----------
 
 The macros form one band along the south edge, 84 um high, with every tag and count macro flush with the south edge
 of the core. From west to east the band holds bank 0's count macro, a count channel, bank 0's two tag macros facing
-each other across a compare channel, and then bank 1 in mirror image. Bank 0's and bank 1's inner tag macros stand
-back to back at the centre. Each compare channel holds its bank's way compare and compare-stage flops, so the 512-bit
-read buses and the 512-bit write buses never leave it. Each count channel holds its bank's count logic. Every macro
-has a 1 um halo on the sides without pins, and the pin sides face their channels.
+each other across a compare channel, and then bank 1 in mirror image. Bank 0's and bank 1's inner tag macros abut at
+the centre, on their sides without pins. Each compare channel holds its bank's way compare and compare-stage flops, so
+the 512-bit read buses and the 512-bit write buses never leave it. Each count channel holds its bank's count logic.
+Every macro has a 1 um halo, and the pin sides face their channels.
 
 .. list-table::
    :header-rows: 1
@@ -286,18 +319,16 @@ has a 1 um halo on the sides without pins, and the pin sides face their channels
      - 4 x 33.25 + 2 x 16.72 = 166.44
    * - Two compare channels of 20 um and two count channels of 10 um
      - 60.00
-   * - Halos at both ends and between the inner tag macros
-     - 1 + 2 + 1 = 4.00
    * - Band
-     - 230.44
+     - 226.44
 
-The band fits the core width of 242.7 um with 12.3 um to spare, and it is centred, leaving 6.13 um at each end. It
-fits as long as the core is at least 230.44 um wide, that is, while the cells take at least 230.44² / 1.5 x 0.52 -
-14,917 = 3,490 um². A larger design only widens the core. If the band does not fit, the arrangement is redesigned,
-never the utilization.
+The band is centred on the core and leaves 8.33 um at each end of the 243.11 um core of run ``base``. It fits as long
+as the core holds the band and a halo at each end, 228.44 um, that is, while the cells take at least 228.44² / 1.5 x
+0.52 - 14,917 = 3,174 um². A larger design only widens the core. If the band does not fit, the arrangement is
+redesigned, never the utilization.
 
-Positions are in core coordinates, from the south-west corner of the core, before snapping to the placement grid.
-Orientation ``MY`` mirrors a macro so that its pins face east.
+Positions are in core coordinates, from the south-west corner of the core. Orientation ``MY`` mirrors a macro so that
+its pins face east.
 
 .. list-table::
    :header-rows: 1
@@ -310,82 +341,85 @@ Orientation ``MY`` mirrors a macro so that its pins face east.
      - Width (um)
    * - count, bank 0
      - ``MY``
-     - 7.13
+     - 8.33
      - 0
      - 16.72
    * - count channel 0
      -
-     - 23.85
+     - 25.05
      - 0
      - 10.00
    * - tag, bank 0, ways 0 to 7
      - ``MY``
-     - 33.85
+     - 35.05
      - 0
      - 33.25
    * - compare channel 0
      -
-     - 67.10
+     - 68.30
      - 0
      - 20.00
    * - tag, bank 0, ways 8 to 15
      - ``R0``
-     - 87.10
+     - 88.30
      - 0
      - 33.25
-   * - tag, bank 1, ways 0 to 7
+   * - tag, bank 1, ways 8 to 15
      - ``MY``
-     - 122.35
+     - 121.55
      - 0
      - 33.25
    * - compare channel 1
      -
-     - 155.60
+     - 154.80
      - 0
      - 20.00
-   * - tag, bank 1, ways 8 to 15
+   * - tag, bank 1, ways 0 to 7
      - ``R0``
-     - 175.60
+     - 174.80
      - 0
      - 33.25
    * - count channel 1
      -
-     - 208.85
+     - 208.05
      - 0
      - 10.00
    * - count, bank 1
      - ``R0``
-     - 218.85
+     - 218.05
      - 0
      - 16.72
    * - predictor, bank 0, ways 0 to 3
      - ``MY``
-     - 58.74
-     - 85
+     - 59.94
+     - 86.02
      - 8.36
    * - predictor, bank 0, ways 4 to 7
      - ``R0``
-     - 87.10
-     - 85
+     - 88.30
+     - 86.02
      - 8.36
    * - predictor, bank 1, ways 0 to 3
      - ``MY``
-     - 147.24
-     - 85
+     - 146.44
+     - 86.02
      - 8.36
    * - predictor, bank 1, ways 4 to 7
      - ``R0``
-     - 175.60
-     - 85
+     - 174.80
+     - 86.02
      - 8.36
 
 Above each compare channel the bank's decide logic continues north, flanked by its two predictor macros with their
-pins facing it. The 76.8 um above the band hold the shared logic. Request ingress, the queue and the response FIFO sit
-in the west, the register port and register block in the north centre, and fill ingress and the command register in
-the east.
+pins facing it, 2 um above the band. The 77.7 um above the band hold the shared logic. Request ingress, the queue and
+the response FIFO sit in the west, the register port and register block in the north centre, and fill ingress and the
+command register in the east.
 
 Pins
 ----
+
+Side pins start 2 um above the top of the predictor macros, and every pin keeps 5 um from the die's corners. In die
+coordinates of run ``base`` the west and east pins lie between 118.2 and 161.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -395,22 +429,22 @@ Pins
      - Ports
      - Pins
      - Layer
-     - Span
+     - Place
    * - west
      - ``req_*``, ``resp_*``
      - 116
      - M4
-     - above the band, 76.8 um, about 0.66 um apart
+     - above the predictor macros
    * - east
      - ``fill_*``, ``cmd_*``
      - 42
      - M4
-     - above the band
+     - above the predictor macros
    * - north
      - ``reg_*``, ``clk``, ``rst_n``, ``scan_*``
      - 105
      - M5
-     - ``clk`` at the centre
+     - ``clk`` within 2 um of the centre
    * - south
      - none
      - 0
@@ -424,66 +458,76 @@ Power grid
 Structure
 ---------
 
+The grid is built by ``flow/pdn.tcl``. On every strap layer a VDD strap and a VSS strap run as a pair, at the spacing in
+the table, and the pair repeats at the pitch.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 30 12 16 16
+   :widths: 10 12 32 10 12 12 12
 
    * - Layer
      - Direction
      - Use
      - Width (um)
+     - Spacing (um)
      - Pitch per net (um)
      - Track share
    * - M1, M2
      - horizontal
      - rails along the rows
      - 0.018
+     -
      - 0.54
      -
    * - M5
      - vertical
-     - straps, join the macros' M4 supply pins
+     - straps, also across the macros to join their M4 supply pins
      - 0.12
-     - 2.16
-     - about 20%
+     - 0.072
+     - 5.4
+     - 7.1%
    * - M6
      - horizontal
      - straps
-     - 0.544
-     - 5.12
-     - 27.5%
+     - 0.288
+     - 0.096
+     - 5.4
+     - 14.2%
    * - M7
      - vertical
-     - straps, land the feed pads
+     - straps, feed pins
      - 0.544
-     - 5.12
-     - 27.5%
+     - 0.096
+     - 10.8
+     - 12.1%
 
-On M6 and M7 the VDD and VSS straps alternate evenly, one every 2.56 um. On M5 they run in pairs 0.072 um apart, as
-in the platform's own grid. Stacked vias join the rails to M5 at every crossing, and M5 to M6 and M6 to M7 likewise. V6 uses a cut pitch of 0.078 um to keep its spacing rule.
+Stacked vias join the rails to M5 at every crossing, and M5 to M6 and M6 to M7 likewise. V6 uses a cut pitch of
+0.078 um, because at the generator's default pitch its cuts stand 34 nm apart where the kit's rules want 45 nm.
 
-Each rail is fed on M7 from 16 um pads at a 50 um pitch. For the analysis we place the pads in ten columns 25 um apart
-(x = 8.85 + 25k in core coordinates, VDD for even k and VSS for odd k) and three rows (y = 30.9, 80.9 and 130.9), so
-each net has 15 pads. Under a pad only straps of its own net run. The other net's M7 straps break for the pad and its
-spacing, and the current goes around through M6. The feed points of the drop analysis lie on the net's M7 straps
-under each pad.
+Each rail is fed on M7 from 16 um pads at a 50 um pitch. VDD pads are centred at (25 + 50i, 25 + 50j) um from the
+die's south-west corner, and VSS pads at (50 + 50i, 50 + 50j), half a pitch away in both directions. The die of run
+``base`` holds 15 VDD pads and 12 VSS pads. A feed pin is the part of an M7 strap of the pad's net that lies under the
+pad, one or two straps a pad and 39 pins in all (run ``base``), and these pins are the feed points of the drop
+analysis.
 
-Track share is counted per layer over the core. A strap blocks every track whose centre lies within half its width
-plus the wide-wire spacing (0.072 um) plus half a minimum wire (0.016 um) of the strap's centre. For a 0.544 um strap
-on the track grid that is 0.36 um, or 11 tracks of 0.064 um. Two straps per 5.12 um (80 tracks) block 22, which is
-27.5% against the limit of 30%. 0.544 um is the widest strap in the M6 and M7 width tables, and the next denser
-on-grid pitch (3.84 um) would reach 36.7%, so this is the strongest grid that the limit allows.
+Track share is counted per layer over the core. The floorplan check counts the tracks that a strap covers together
+with the layer's minimum spacing on each side, 6 tracks of 0.064 um for a 0.288 um M6 strap and 10 for a 0.544 um M7
+strap. A pair every 5.4 um on M6 blocks 12 of 84.4 tracks, 14.2%, and a pair every 10.8 um on M7 blocks 20 of 168.8
+tracks, 11.9%. The check measured 14.2% and 12.1% on run ``base``, whose core holds 23 M7 pairs. With the wide-wire
+spacing of 0.072 um in place of the minimum the shares would be about 15.7% and 12.6%. Either way the straps use about
+half of the 30% allowed.
 
 Drop estimate
 -------------
 
 The limit is 2.5% per rail at the typical corner (0.70 V), which is 17.5 mV on VDD and on VSS each. The block is one
-flat level, so the whole limit is ours, measured from the pads.
+flat level, so the whole limit is ours, measured from the feed pins.
 
 We take the workload's power to be 60 mW. Interleaved traffic reads and writes every macro, so all ten are active,
-with 4 x 5 + 2 x 3 + 4 x 1 = 30 mW. The cells are an estimate of 30 mW for 50,000 cells at 900 MHz and the
-workload's activity. 60 mW at 0.70 V is 85.7 mA per rail, or 5.7 mA per pad. The current densities are 2.56 uA/um²
-over a tag macro, 3.05 over a count macro, 6.1 over a predictor macro and 1.76 over the cells.
+with 4 x 5 + 2 x 3 + 4 x 1 = 30 mW. The cells are taken at 30 mW, an estimate for 50,000 cells at 900 MHz and the
+workload's activity that we keep for the 35,000 cells of this design. 60 mW at 0.70 V is 85.7 mA per rail, or 5.7 mA
+per VDD pad and 7.1 mA per VSS pad. The current densities are 2.56 uA/um² over a tag macro, 3.05 over a count macro,
+6.1 over a predictor macro and 1.76 over the cells.
 
 Resistances come from the OpenRCX rules of the ASAP7 platform, which give ohms per um at the minimum width, times that
 width. We treat the sheet resistance as constant for wider straps, which is an estimate. The vias come from the
@@ -512,49 +556,54 @@ platform's RC setup.
      - 17.2, 11.8, 8.2 ohm per cut
      - RC setup
 
-For one net, the M6 straps act as a sheet of 0.380 / 0.544 x 5.12 = 3.58 ohm/sq in x, and the M7 straps as 0.400 /
-0.544 x 5.12 = 3.76 ohm/sq in y. We use the tag macros' 2.56 uA/um² everywhere in the mesh, which is above the
-average of any 50 um tile.
+For one net, the M6 straps act as a sheet of 0.380 / 0.288 x 5.4 = 7.13 ohm/sq in x, and the M7 straps as 0.400 /
+0.544 x 10.8 = 7.94 ohm/sq in y. The sums below follow each current path in one direction, with 2.56 uA/um² over the
+macro band and the cells' 1.76 above it. A point that the pads feed only diagonally, such as a corner of the core, sees
+more than such a sum, so the sums are lower bounds. VSS is the worse net, because its pads start half a pitch later
+and leave 45.6 um of the west edge and 39.8 um of the south edge before the first VSS feed pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 46 18
 
-   * - Part
+   * - Part of the VSS drop
      - Arithmetic
      - Drop (mV)
-   * - Edge strip beyond the last pad column of the net, 33.85 um wide and fed from one side on M6
-     - 2.56e-6 x 3.58 x 33.85² / 2
-     - 5.25
-   * - M7 between pad rows, 34 um free span fed at both ends
-     - 2.56e-6 x 3.76 x 34² / 8
-     - 1.39
-   * - Spreading at a pad, 5.7 mA leaving through 12 strap ends (three M7 and three M6 straps, both ways) over a first
-       segment of 5.12 um at 0.735 ohm/um
-     - 5.7e-3 / 12 x 3.76
-     - 1.79
-   * - M5 between M6 straps, 5.12 um fed at both ends, collecting 3.05 uA/um² over 2.16 um at 3.8 ohm/um
-     - 6.6e-6 x 3.8 x 5.12² / 8
-     - 0.08
-   * - V5 at an M5 and M6 crossing, 33.7 uA through at least four cuts
-     - 33.7e-6 x 11.8 / 4
-     - 0.10
-   * - V6 at an M6 and M7 crossing next to a pad, 0.48 mA through 36 cuts
-     - 0.48e-3 x 8.2 / 36
-     - 0.11
-   * - Stack from M5 to a rail (V4, V3 and V2 single cuts), cells at twice the average over 2.16 x 0.54 um²
-     - 4.1e-6 x 46.2
-     - 0.19
-   * - Rail between M5 straps, 2.16 um, with the platform's larger RC-setup values for M1 and M2 in parallel
+   * - West strip over the macro band, from the core edge to the feed pin of the first pad column at x = 45.6 um, fed
+       from one side on M6
+     - 2.56e-6 x 7.13 x 45.6² / 2
+     - 19.0
+   * - M7 of that pad column, 34 um between pads fed at both ends
+     - 2.56e-6 x 7.94 x 34² / 8
+     - 2.9
+   * - M5 between M6 straps, 5.4 um fed at both ends, collecting 3.05 uA/um² over 5.4 um at 3.8 ohm/um
+     - 16.5e-6 x 3.8 x 5.4² / 8
+     - 0.23
+   * - V5 at an M5 and M6 crossing, 89 uA through four cuts
+     - 89e-6 x 11.8 / 4
+     - 0.26
+   * - V6 at an M6 and M7 crossing under a pad, 1.1 mA through at least 21 cuts
+     - 1.1e-3 x 8.2 / 21
+     - 0.43
+   * - Stack from M5 to a rail (V4, V3 and V2 single cuts), cells at twice the average over 5.4 x 0.54 um²
+     - 10.3e-6 x 46.2
+     - 0.48
+   * - Rail between M5 straps, 5.4 um, with the platform's larger RC-setup values for M1 and M2 in parallel
        (28 ohm/um)
-     - 1.89e-6 x 28 x 2.16² / 8
-     - 0.03
+     - 1.9e-6 x 28 x 5.4² / 8
+     - 0.19
    * - Total
      -
-     - 8.9
+     - 23.5
 
-The estimate is 8.9 mV, or about 1.3% of 0.70 V, against the limit of 17.5 mV, so the grid holds the limit up to about
-twice the assumed power. The sign-off drop analysis at the workload's measured power decides.
+For VDD the worst strip is the north one, 30.9 um from the top of the last pad row to the core's north edge, over
+cells only: 1.76e-6 x 7.94 x 30.9² / 2 = 6.7 mV. With M6 along that pad row (34 um between pads, 1.8 mV) and the same
+local terms (1.6 mV) VDD comes to at least 10.1 mV.
+
+At the assumed power VSS misses the limit by at least 6 mV, and VDD keeps less than 7.4 mV of margin before its
+corners are counted. By this estimate the grid as built misses the drop limit on VSS. The straps use half of their
+track limit, so a denser M6 or M7 grid is possible, and VSS feed points nearer the west and south edges would remove
+the long strips. Sign-off's drop analysis at the workload's measured power decides.
 
 
 Seven-layer stack
@@ -609,21 +658,25 @@ Port budgets count from the mean clock arrival at the registers. The sequencer's
 the difference between the clock's arrival at the east-edge registers and its mean arrival. Those registers stand at
 the east edge with strong drivers, and their skew is known only after clock tree synthesis.
 
-The three hazards are the decide stage (victim tree, predicted count and the same-set forward override in one cycle),
-the predictor's one-cycle loop, and the queue's select at depth 24, where the age matrix is largest. The read buses of
+The three hazards are the decide stage (tie-break, victim fields, bypass and write data in one cycle), the
+predictor's one-cycle loop, and the queue's select at depth 24, where the age matrix is largest. The read buses of
 each bank converge on the compare channel, and the fixed latency and the slot alternation leave no stage to spare for
-them.
+them. Section Pipeline moves the forward override and the least key class into the compare stage and the predictor's
+loop into its match stage, to keep the decide stage short.
+
+Synthesis offers ABC the LVT cells alone, and RVT and SLVT are on the flow's don't-use list. The placed design met the
+clock with LVT alone (+63.6 ps at SS, run ``base``), so the SLVT share is 0% against the 25% allowed.
 
 
 Size
 ====
 
-The requirements make the queue depth the sizing parameter. The first synthesis sets ``QUEUE_DEPTH``, within 8 to 24,
-to the value whose cell count comes nearest 50,000, and timing must close at that depth. If the design is still short
-of 50,000 at depth 24, the planned size is corrected here, and nothing is added to reach it. The specification's cell
-limit for sign-off is 100,000, twice the planned size.
-
-The first synthesis gave N cells at depth 16 (N to be filled in from that run).
+The requirements make the queue depth the sizing parameter, to be set within 8 to 24 after the first synthesis at
+the value whose cell count comes nearest the planned 50,000. The first synthesis of commit 8cd216a gave 32,912 cells at
+depth 16 (run ``d16``) and 34,732 at depth 24 (run ``base``). An entry costs about 230 cells, so no legal depth comes
+near 50,000. ``QUEUE_DEPTH`` is therefore 24, the depth nearest the plan, and the planned size is corrected to about
+35,000 cells, with nothing added to reach the old figure. Timing must close at depth 24. The specification's cell
+limit for sign-off stays at 100,000, which was set at twice the original plan.
 
 
 Verification
@@ -641,34 +694,35 @@ rate, the four-phase handshake) and has a watchdog.
 
    * - Run
      - What it drives and checks
-   * - ``test=workload``
+   * - ``+test=workload``
      - sustained traffic in phases (interleaved sets, one bank, with fills spread over both banks), which prints
        ``FIGURE lookups_per_kcycle_interleaved``, ``lookups_per_kcycle_one_bank``, ``lookups_per_kcycle_with_fills``,
        ``fills_per_kcycle`` and ``uncontended_latency_cycles``, and gives the activity for power
-   * - ``test=random,seed=1``
+   * - ``+test=random +seed=1``
      - random opcodes, sets, tags, fill dones and ``resp_ready``, checked against the model
-   * - ``test=random,seed=2``
+   * - ``+test=random +seed=2``
      - the same with another seed
-   * - ``test=sameset``
+   * - ``+test=sameset``
      - back-to-back requests to one set (forwarding), fill dones against queued and selected requests, two misses to
        one line, ``WRITEBACK`` and ``FLUSH`` against a pending fill
-   * - ``test=backpressure``
+   * - ``+test=backpressure``
      - ``resp_ready`` low for 1,000 cycles while fill dones arrive at the full allowed rate, then release
-   * - ``test=core_reset``
+   * - ``+test=core_reset``
      - ``rst_n`` in mid-traffic with fills outstanding, no response or credit afterwards that the bench did not cause,
-       a request and a fill done in the first cycle they are allowed after the reset
-   * - ``test=reg_reset``
+       a request and a fill done in the first cycle they are allowed after the reset, so that a selected entry's
+       credit meets the initial credits
+   * - ``+test=reg_reset``
      - ``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases, an access in the first cycle
        after the reset, and accesses across ``rst_n``
-   * - ``test=errors``
+   * - ``+test=errors``
      - each covered request bit flipped in turn with other transactions outstanding, unused opcodes, tag parity
        through ``PARITY_INJECT``, a fill done to a way that is not pending, a fill-done FIFO overflow
-   * - ``test=predictor``
+   * - ``+test=predictor``
      - a bypassed region that relearns, the forced insert every 32nd zero prediction, a lookup right behind an update
        of its entry, a region that folds to the swept partial tag just after reset
-   * - ``test=victim``
+   * - ``+test=victim``
      - keys, ties from the LFSR start position across the wrap, invalid ways first, all ways pending
-   * - ``test=registers``
+   * - ``+test=registers``
      - reset values, read and write of every register, W1C, counter clear, unmapped and read-only addresses, the
        effect of each ``CTRL`` bit
 
@@ -709,7 +763,7 @@ What is measured where
    * - Static IR drop at most 2.5%
      - sign-off's drop analysis at the workload's power, with the macro powers above
    * - Strap track share on M6 and M7
-     - our grid check on the routed database
+     - our floorplan check in CI, on the placed design
    * - Layer count, nothing on M8 or M9
      - our layer check on the GDS, and sign-off's top routing layer M7
    * - SLVT share at most 25%
@@ -721,4 +775,4 @@ What is measured where
    * - No unknown control output after reset
      - our four-state reset simulation (Icarus)
    * - Size
-     - the first synthesis, and sign-off's structure check
+     - the first synthesis (runs ``d16`` and ``base``), and sign-off's structure check

@@ -1,0 +1,143 @@
+===========================
+llc_tag integration notes
+===========================
+
+``llc_tag`` is hardened as one flat block of about 35,000 cells and ten SRAM macros on ASAP7 with M8 and M9 removed,
+so every shape, pin and supply feed lies on M1 to M7. In run ``base`` the die is 247.2 x 166.1 um and the core 243.1
+x 161.7 um, with the macros in a band along the south edge. What the block does at its ports is specified in
+*llc_tag interface*. This note gives what the chip needs to place it, connect it and clock it.
+
+
+Ports and budgets
+=================
+
+The mesh stop sits to the west, the data sequencer to the east, and the register port, clocks and test pins come in
+from the north. The south edge has no pins. Every output is driven from a flop, and the registers of the mesh stop
+and sequencer ports stand at their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 8 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Clock
+     - Delay outside the block, in and out
+   * - west
+     - ``req_*``, ``resp_*`` (mesh stop)
+     - 116
+     - M4
+     - ``clk``
+     - 500 ps
+   * - east
+     - ``fill_*``, ``cmd_*`` (data sequencer)
+     - 42
+     - M4
+     - ``clk``
+     - 722 ps
+   * - north
+     - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 84
+     - M5
+     - ``reg_clk``
+     - 2.0 ns
+   * - north
+     - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 19
+     - M5
+     - ``clk``
+     - 500 ps, and 5 ns in the shift mode
+   * - north
+     - ``clk`` (within 2 um of the centre), ``reg_clk``
+     - 2
+     - M5
+     -
+     -
+
+The delays are maximum figures, with a minimum of 0, and they are referred to the mean clock arrival at the block's
+registers, so the chip's clock tree must balance the neighbours' registers to that arrival. The block's constraints
+assume inputs driven like a ``BUFx4`` and outputs loaded with 10 fF, with 33 ps of setup and 8 ps of hold
+uncertainty. The side pins lie on the upper part of their edges, above the predictor macros (118.2 to 161.1 um from
+the die's south edge in run ``base``). *llc_tag implementation plan*, section Timing budgets, derives what is left
+inside the block.
+
+
+Clocks and resets
+=================
+
+``clk`` runs at 900 MHz (1.111 ns) in operation and at 100 MHz for scan shift. ``reg_clk`` runs at 250 MHz,
+asynchronous to ``clk``, and is not used in the shift mode. Each clock must run while its domain is in reset.
+
+``rst_n`` is the reset of the slice's whole core domain and is shared with the mesh stop and the data sequencer, which
+reset with it and drop their work in flight. It must be held low for at least 8 ``clk`` cycles, which the register
+port's crossing needs. It is asserted asynchronously and released through the block's own synchronizer. After the
+release the block runs a sweep of 256 cycles and then returns its credits.
+
+``reg_rst_n`` resets only the register port's ``reg_clk`` side and may be used alone, for at least one ``reg_clk``
+cycle. The core keeps running through it, and an access that had reached the core completes there.
+
+
+What the sequencer must do
+==========================
+
+* Send at most one fill done every two cycles, so ``fill_valid`` is never high in two consecutive cycles.
+* Send exactly one fill done for each ``FILL`` command, once the data is in the way, with the line's new state
+  (``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``).
+* Take every command, one a cycle at most, and carry out the commands of a set in the order received. A ``READ`` that
+  hits a ``FILL_PENDING`` way is ordered after that way's fill.
+* Reset with ``rst_n``, and send no fill done for a command received before the reset.
+
+
+What the mesh stop must do
+==========================
+
+* Count the credits that the block returns after each reset, rather than assume a depth, and send a request only
+  while it holds a credit, one a cycle at most.
+* Take responses with ``resp_ready``. It may hold ``resp_ready`` low at any time and for as long as it likes, and the
+  block then stops returning credits until responses leave.
+* Treat a response with ``resp_state`` ``ERROR`` and ``resp_hit`` 1 (the fatal mark) as a link error. Its
+  ``resp_txn`` cannot be trusted, so the transaction it belongs to is unknown, and the slice needs ``rst_n``.
+  ``STATUS.FATAL`` records it until ``rst_n`` or a write of 1.
+* Reset with ``rst_n`` and drop its requests in flight.
+
+
+Test mode
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Use
+   * - ``scan_mode``
+     - 0 in operation. 1 for scan test, which bypasses both reset synchronizers and clocks the register port from
+       ``clk``, so every chain runs on ``clk``.
+   * - ``scan_en``
+     - 0 in operation, 1 while the chains shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains of 922 or 923 flops each (run ``base``)
+
+Both resets must be held inactive while the chains shift.
+
+
+Supply feed points
+==================
+
+The block's supplies are fed on M7 only, from 16 um pads at a 50 um pitch. VDD pads are centred at (25 + 50i,
+25 + 50j) um from the die's south-west corner and VSS pads at (50 + 50i, 50 + 50j). A feed pin is the part of an M7
+strap of the pad's net that lies under the pad, and run ``base`` has 15 VDD and 12 VSS pads with 39 feed pins. The
+block's drop limit of 2.5% per rail is counted from these pins, so the drop of the chip's grid down to them comes on
+top. The plan's drop estimate misses that limit on VSS (*llc_tag implementation plan*, section Drop estimate), so the
+feed points or the grid may still change.
+
+
+Hand-off views
+==============
+
+The hand-off views are built from the routed database: the GDS, a LEF abstract, a Liberty timing model, the netlist,
+the SPEF and the SDC. Routing is still in progress, so none of them exists yet, and each appears once routing is done.
+Until then the block's constraints can be read in ``flow/llc_tag.sdc``. The SRAM macros have typical-only timing
+models with a 10% derate, so every figure of the Liberty model that rests on a macro path is an estimate.
