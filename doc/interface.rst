@@ -1091,6 +1091,10 @@ tag 0, good parity, counts 0), one row per cycle, and clears its predictor. This
 cycles. When it ends, ``STATUS.INIT_DONE`` is set, fill dones are taken again, and the ``QUEUE_DEPTH`` initial credits
 follow, one per cycle. Fill dones are taken no later than the edge that launches the first credit.
 
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (scan capture), the reset synchronizers are bypassed: the core domain is
+in reset exactly while ``rst_n`` is low, the register port's side while ``reg_rst_n`` is low, and the register port
+runs on ``clk``. A core reset in this mode is followed by the same sweep and initial credits as in operation.
+
 Register access across a reset
 ------------------------------
 

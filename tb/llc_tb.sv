@@ -50,7 +50,7 @@ module llc_tb;
 
   // test
   logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode /*verilator public*/ = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
@@ -1655,7 +1655,7 @@ module llc_tb;
       set_control(4'h5, 3'd3);
       random_traffic(200, 90);
       core_reset_assert();
-      wait_cycles(5);
+      wait_cycles(8);
       core_reset_release();
       reg_cmd_write = 0;
       reg_cmd_addr = ADDR_STATUS;
@@ -1697,7 +1697,7 @@ module llc_tb;
       sequencer_auto = 0;
       issue_simple(OPCODE_READ, line_address(tag_pool[5], 1, 30), txn);
       drain(0);
-      core_reset(4);
+      core_reset(8);
       wait_credits();
       issue_simple(OPCODE_READ, line_address(tag_pool[6], 1, 30), txn);
       drain(0);
@@ -1707,6 +1707,26 @@ module llc_tb;
       random_traffic(200, 80);
       if (queue_depth != saved_depth)
         fail("queue depth changed");
+      drain();
+
+      // capture mode: the resets come straight from the pins and the register port runs on clk
+      begin
+        int saved_delay;
+        saved_delay = credit_delay;
+        credit_delay = 0;
+        scan_mode = 1'b1;
+        core_reset(10);
+        wait_credits();
+        issue_simple(OPCODE_READ, line_address(tag_pool[7], 0, 40), txn);
+        issue_simple(OPCODE_READ, line_address(tag_pool[7], 0, 40), txn);
+        drain();
+        core_reset_assert();
+        scan_mode = 1'b0;
+        wait_cycles(10);
+        core_reset_release();
+        credit_delay = saved_delay;
+        wait_credits();
+      end
       finish_with_counters();
     endtask
 
@@ -1882,7 +1902,7 @@ module llc_tb;
           step();
         wait_cycles((n / 2) * 4);
         certain = (n < 2) && !reg_done && reg_phase == REG_WAIT_ACK;
-        core_reset(3);
+        core_reset(8);
         begin
           int waited;
           waited = 0;
@@ -2029,7 +2049,7 @@ module llc_tb;
       finish_with_counters();
     endtask
 
-    // predictor: learning zero, bypass, every 32nd inserted, relearning, valid bits after the sweep
+    // predictor: learning zero, bypass, every 32nd inserted, relearning, valid bits after the sweep, every set
     task automatic test_predictor();
       logic [26:0] region [$];
       logic [26:0] others [$];
@@ -2188,7 +2208,83 @@ module llc_tb;
       if (outcome_count[OUTCOME_BYPASS] < 31)
         fail("bench error: too few bypasses");
       sequencer_auto = 1;
+      predictor_every_set();
       finish_with_counters();
+    endtask
+
+    // a tag of the given predictor index: the index is an XOR of fields, so the low six bits can set it
+    function automatic logic [26:0] tag_of_index(logic [5:0] index, int unsigned word);
+      logic [26:0] t;
+      t = 27'(word);
+      t[5:0] = 6'd0;
+      t[5:0] = index ^ predictor_index(t);
+      return t;
+    endfunction
+
+    // Every predictor set of both banks learns zero for two regions from lines flushed unused, and a new line of
+    // the first region must then be bypassed. The second update must take another invalid entry and leave the
+    // first region in place.
+    task automatic predictor_every_set();
+      logic [26:0] first [2][64][$];
+      logic [26:0] second [2][64][$];
+      logic [11:0] probe [2][64];
+      logic [11:0] txn;
+      int          forced;
+
+      for (int index = 0; index < 64; index++)
+        for (int bank = 0; bank < 2; bank++) begin
+          logic [26:0] first_seed;
+          logic [26:0] second_seed;
+          first_seed = tag_of_index(6'(index), random_word());
+          do
+            second_seed = tag_of_index(6'(index), random_word());
+          while (predictor_tag(second_seed) == predictor_tag(first_seed));
+          region_tags(6'(index), predictor_tag(first_seed), 3, 0, first[bank][index]);
+          region_tags(6'(index), predictor_tag(second_seed), 1, 0, second[bank][index]);
+        end
+
+      // train: allocate, fill, flush
+      for (int index = 0; index < 64; index++)
+        for (int bank = 0; bank < 2; bank++) begin
+          issue_simple(OPCODE_READ, line_address(first[bank][index][0], bank, index), txn);
+          issue_simple(OPCODE_READ, line_address(second[bank][index][0], bank, index), txn);
+        end
+      drain();
+      for (int index = 0; index < 64; index++)
+        for (int bank = 0; bank < 2; bank++) begin
+          issue_simple(OPCODE_FLUSH, line_address(first[bank][index][0], bank, index), txn);
+          issue_simple(OPCODE_FLUSH, line_address(second[bank][index][0], bank, index), txn);
+        end
+      drain();
+
+      // probe the first region of each set with a new line in another cache set
+      for (int index = 0; index < 64; index++)
+        for (int bank = 0; bank < 2; bank++) begin
+          probe[bank][index] = allocate_txn();
+          issue(make_request(OPCODE_READ, line_address(first[bank][index][1], bank, 64 + index),
+                             probe[bank][index], 8'h7A));
+        end
+      drain();
+
+      // every 32nd zero prediction of a bank is inserted, so its region is probed again
+      forced = 0;
+      for (int bank = 0; bank < 2; bank++)
+        for (int index = 0; index < 64; index++) begin
+          string what;
+          what = $sformatf("learned zero in predictor set %0d of bank %0d", index, bank);
+          if (predicted_of[int'(probe[bank][index])] != 3'd0)
+            fail($sformatf("bench error: %s not predicted in the model", what));
+          if (outcome_of[int'(probe[bank][index])] == OUTCOME_FORCED_INSERT) begin
+            forced++;
+            issue_simple(OPCODE_READ, line_address(first[bank][index][2], bank, 128 + index), txn);
+            drain();
+            expect_outcome(txn, OUTCOME_BYPASS, what);
+          end else begin
+            expect_outcome(probe[bank][index], OUTCOME_BYPASS, what);
+          end
+        end
+      if (forced != 4)
+        fail($sformatf("bench error: %0d forced inserts among the 128 probes, expected two per bank", forced));
     endtask
 
     // victim choice, flush, write-back, tag parity
