@@ -1,25 +1,33 @@
-# Landing checks: bench, coverage, mutants and goals through signoff, the flow through placement, early
-# sign-off on the placed database and the floorplan check. CI calls 'make ci' on a clean checkout.
+# Landing checks: bench, coverage, mutants and goals through signoff, the four-state reset check, the flow through
+# placement, early sign-off on the placed database, the floorplan check and a scan shift through the placed
+# netlist. CI calls 'make ci' on a clean checkout.
 
 CI_OUT = $(BUILD)/ci
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-reset ci-flow ci-early ci-floorplan ci-scan
 
+# The signoff checks run beside the flow; their output follows once both are done.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/steps.txt
-	@for step in ci-function ci-flow ci-early ci-floorplan; do \
+	@$(MAKE) --no-print-directory platform
+	@( if $(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1; then echo passed; else echo failed; fi \
+	   > $(CI_OUT)/function.status ) & \
+	for step in ci-reset ci-flow ci-early ci-floorplan ci-scan; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(CI_OUT)/steps.txt; \
 	  else echo "$$step failed" >> $(CI_OUT)/steps.txt; fi; \
-	done
+	done; \
+	wait; \
+	cat $(CI_OUT)/function.log; \
+	echo "ci-function $$(cat $(CI_OUT)/function.status)" >> $(CI_OUT)/steps.txt
 	@cat $(CI_OUT)/steps.txt
 	@echo "$$(grep -c ' passed$$' $(CI_OUT)/steps.txt) passed, $$(grep -c ' failed$$' $(CI_OUT)/steps.txt) failed"
 	@! grep -q ' failed$$' $(CI_OUT)/steps.txt
 
 ci-function: platform
-	signoff run signoff/llc_tag.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function
+	signoff run signoff/llc_tag.toml --only $(CI_SIGNOFF_CHECKS) -j 6 --out $(CI_OUT)/function
 
 ci-flow: check-platform check-platform-bad place
 
@@ -28,3 +36,7 @@ ci-early:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --dont-use "$(FLOW_DONT_USE)"
+
+ci-reset: platform reset-xcheck reset-xcheck-bad
+
+ci-scan: scan-shift
