@@ -8,3 +8,4 @@ llc_tag documentation
   timing budgets, size and verification.
 * `Design review <design_review.html>`_ lists the findings on the plan and the runs that cover them.
 * `llc_tag integration notes <integration.html>`_ give what the chip needs to place, connect and clock the block.
+* `Model checking <model_checking.html>`_ gives the two Murphi models, what they check and what they leave out.

@@ -426,7 +426,9 @@ Response channel
 
 The response channel is valid/ready. A response is transferred at the rising edge at which ``resp_valid`` and
 ``resp_ready`` are both high. Once ``resp_valid`` is high it stays high, with every field stable, until the transfer.
-``resp_ready`` may be high before a response is offered, and it may stay low for any number of cycles.
+``resp_ready`` may be high before a response is offered, and it may stay low for any number of cycles. It must
+never wait for ``req_credit``: with every credit in the queue and the FIFO full, no credit returns until a response
+leaves, so a mesh stop that held ``resp_ready`` for a credit would deadlock.
 
 Responses wait in a FIFO of eight, whose head drives the ports. While the mesh stop holds ``resp_ready`` low, the
 banks stop selecting requests as soon as the FIFO could not take every request already in flight, so a response is
@@ -561,7 +563,7 @@ the evicted line.
      - v
      - vs (``INVALID`` if v is parity-failed)
      - vt (0 if vs is ``INVALID`` or v is parity-failed)
-     - ``FILL``, v, 1 if vs is ``MODIFIED``
+     - ``FILL``, v, 1 if vs is ``MODIFIED`` and v is not parity-failed
      - v allocated as above
    * - Miss, bypassed
      - 0
@@ -686,6 +688,9 @@ does not step the LFSR and does not touch the predictor.
    * - Any other case (way not ``FILL_PENDING``, way parity-failed, other ``fill_state``)
      - none
      - ``FILL_DROPS``
+
+A dropped fill done changes nothing, so a way whose fill done was dropped for a bad ``fill_state`` stays
+``FILL_PENDING`` until ``rst_n``. The same holds for a fill done lost at a full FIFO.
 
 An operation writes back only the rows that it changes: the row of the tag macro that holds the changed way, the
 count row, or both. In such a row the changed way gets its new value, with its parity recomputed, and every other way

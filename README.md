@@ -57,4 +57,6 @@ Python 3, and rumur (Debian package) for `make model`.
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/plan.rst`: the implementation plan, with floorplan, clocking, power grid and budgets.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: what chip integration needs from the block.
+- `doc/model_checking.rst`: the Murphi models of the messages and of one bank pipeline.
 - `runs/index.rst`: the runs and their records.
