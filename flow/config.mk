@@ -69,3 +69,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# clock tree
+# Timing repair after the tree runs in cts_repair.tcl, once the SDC has measured the tree's mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+# Stage figures come from our own reports (llc_cts.txt, llc_grt.txt, llc_final.txt), so the flow's metrics
+# report is skipped.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# finishing
+# Fill is the LVT filler and decap set alone, so that fill adds no other threshold voltage to the layout.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# The predictor's register file has no layout, like the fakerams.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

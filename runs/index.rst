@@ -47,3 +47,23 @@ columns stay empty until a run reaches routing.
      -
      - 5,760
      - First placement at depth 24
+   * - ``base``
+     - 8cd216a, own tree and repair
+     - clock tree, repaired
+     - +34.9
+     - 0
+     - +3.9
+     -
+     -
+     - 6,603
+     - Clock tree on the placed ``base``
+   * - ``base``
+     - 8cd216a, own tree and repair
+     - global route, repaired
+     - +20.6
+     - 0
+     - +3.6
+     -
+     -
+     - 6,643
+     - Global route of ``base``

@@ -1,0 +1,177 @@
+# After the tree: SRAM and test-mux clock pins back on the tree, port budgets from the built tree, repair at SS and FF
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# constraints against the built tree
+# SDC_FILE is unset in this stage, so the flow passes the SDC as LLC_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(LLC_SDC)
+estimate_parasitics -placement
+
+proc picoseconds {time} {
+  return [format %.1f [sta::time_sta_ui $time]]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Late arrival of the rising clock edge at a pin (slow corner), in seconds.
+proc late_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Nets of the clk tree that are driven by a tree buffer and that no clock gate lies ahead of.
+proc tree_nets {block root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next ne "NULL"} {
+        lappend found [list $next $output]
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+# The tree net whose driver lies within reach of the pin and whose arrival is nearest the target.
+proc nearest_arrival {candidates iterm target reach} {
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_error 0
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    lassign [pin_location $driver] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+sta::worst_slack_cmd max
+set clock_net [[$block findBTerm clk] getNet]
+set candidates {}
+foreach entry [tree_nets $block $clock_net] {
+  lassign $entry net driver
+  set arrival [late_arrival [[$driver getInst] getName]/Y]
+  if {$arrival ne ""} {
+    lappend candidates [list $net $driver $arrival]
+  }
+}
+# The mean lies midway between early and late arrival, so it is scaled by the SDC's 5% late derate to compare
+# with the late arrivals of the tree nets.
+set clock_mean [expr {[mean_clock_arrival clk slow] * 1.05e-12}]
+utl::info FLW 941 "clk: [llength $candidates] tree nets, late mean register arrival [picoseconds $clock_mean] ps at SS"
+
+# SRAM clocks
+# Each SRAM is clocked ahead of the flops, so that its 50 ps input hold is met by the flops' clock-to-output
+# rather than by hold buffers in the compare channels. Read paths gain the same time, write paths have slack.
+# A buffer at the SRAM's clock pins takes the pin load and the wire off the tree net that feeds it, which is
+# chosen among the tree nets driven within reach of the SRAM.
+set macro_lead 40e-12
+set buffer_delay 20e-12
+set reach [expr {30 * $micron}]
+set sram_pins [dict create]
+foreach pin $::llc_detached_clock_pins {
+  lassign $pin inst_name pin_name
+  if {[[[$block findInst $inst_name] getMaster] isBlock]} {
+    dict lappend sram_pins $inst_name $pin_name
+  }
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_count 0
+dict for {inst_name pin_names} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set first [$inst findITerm [lindex $pin_names 0]]
+  set target [expr {$clock_mean - $macro_lead - $buffer_delay}]
+  set net [nearest_arrival $candidates $first $target $reach]
+  if {$net eq ""} {
+    set net [nearest_arrival $candidates $first $target [expr {3 * $reach}]]
+  }
+
+  set buffer_name "sram_clock_buffer_$sram_count"
+  incr sram_count
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  lassign [pin_location $first] x y
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - 3 * $micron}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $micron}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "${buffer_name}_clock"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $leaf
+  }
+  utl::info FLW 942 "$inst_name clock ($pin_names) through $buffer_name from [$net getName]"
+}
+global_connect
+
+# test clock mux
+# In shift mode the reg-domain flops take clk through the mux. Its clk input goes on the tree net whose arrival,
+# plus the mux and the reg_clk tree behind it, lands nearest the mean arrival of the clk flops.
+foreach pin $::llc_detached_clock_pins {
+  lassign $pin inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set register_mean [expr {[mean_clock_arrival reg_clk slow] * 1.05e-12}]
+  set target [expr {$clock_mean - ($register_mean - [late_arrival $inst_name/B1])}]
+  set iterm [$inst findITerm $pin_name]
+  set net [nearest_arrival $candidates $iterm $target [expr {3 * $reach}]]
+  if {$net eq "" || $target <= 0} {
+    set net $clock_net
+  }
+  $iterm connect $net
+  utl::info FLW 943 "$inst_name/$pin_name on [$net getName], target [picoseconds $target] ps"
+}
+estimate_parasitics -placement
+
+# repair at SS (setup) and FF (hold)
+# Scan chains hop between gated and free branches of the tree, so hold repair needs more buffers than the
+# resizer's default cap of 20% of the instances. What is left is repaired again after global routing.
+if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
+  utl::warn FLW 944 "timing repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::llc_stage cts
+source $::env(LLC_FLOW_DIR)/report_clocked.tcl

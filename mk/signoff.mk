@@ -1,0 +1,36 @@
+# Clock tree, routing and GDS after placement, then the full sign-off with the project's own checks and the
+# hand-off views
+
+SIGNOFF_OUT = $(BUILD)/signoff/llc_tag
+SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views
+
+.PHONY: cts route final signoff route-check
+
+cts: place
+	$(ORFS) cts
+	cat $(FLOW_REPORTS)/llc_cts.txt
+
+route: cts
+	$(ORFS) route
+	cat $(FLOW_REPORTS)/llc_grt.txt
+
+final: route
+	$(ORFS) finish
+	cat $(FLOW_REPORTS)/llc_final.txt
+
+# Timing and layout alone, for a quick look at a new routed database.
+route-check:
+	signoff run signoff/llc_tag.toml --only timing,layout --out $(BUILD)/signoff/route_check
+
+# Every check runs even when an earlier one fails, so that one run shows every miss.
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(BUILD)/signoff/steps.txt
+	@if signoff run signoff/llc_tag.toml --out $(SIGNOFF_OUT); then echo "signoff passed" >> $(BUILD)/signoff/steps.txt; \
+	else echo "signoff failed" >> $(BUILD)/signoff/steps.txt; fi
+	@for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(BUILD)/signoff/steps.txt; \
+	  else echo "$$step failed" >> $(BUILD)/signoff/steps.txt; fi; \
+	done
+	@cat $(BUILD)/signoff/steps.txt
+	@! grep -q ' failed$$' $(BUILD)/signoff/steps.txt
