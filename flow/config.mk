@@ -23,7 +23,8 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 # synthesis
-# Synthesis maps at the slow corner, with LVT for flops and clock buffers and SLVT where it is faster.
+# Synthesis maps at the slow corner. All three Vt libraries are loaded, since the SDC's port driver is an RVT
+# cell, and DONT_USE_CELLS in mk/flow.mk keeps mapping and repair to LVT alone.
 # The stock adder map and ABC's own pass inside synth gave slower logic at this clock.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
