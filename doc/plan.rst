@@ -610,10 +610,13 @@ Seven-layer stack
 =================
 
 The product drops M8 and M9. ``scripts/make_platform.py`` derives a platform under ``build/platform/asap7_7m`` from
-the installed kit. It removes M8, M9, V7 and V8 from the technology LEF, the track setup, the RC setup, the OpenRCX
-rules and the KLayout layer map, and changes nothing else, so the kit's decks still apply. The flow and sign-off use
-it as their platform, signals and the grid share M1 to M7, and nothing is drawn on M8, M9 or their vias. The other
-blocks of the product will reuse the same script.
+the installed kit. It removes M8 and M9 with their vias V7, V8 and V9 from the technology LEF, the track setup, the
+RC setup, the OpenRCX rules and the KLayout layer map, and changes nothing else, so the kit's decks still apply. V9
+joins M9 to the bump layer Pad, which goes with it. Left in, they put a cut layer without any via definition on top
+of M7, and the detailed router then crashes on the M7 straps in track assignment. The flow and sign-off use the
+derived platform as theirs, signals and the grid share M1 to M7, and nothing is drawn on M8, M9 or their vias. The
+other blocks of the product will reuse the same script. ``scripts/check_platform.py`` holds the result to the kit:
+every other piece of the five derived files must equal the kit's.
 
 
 Timing budgets

@@ -13,7 +13,7 @@ from pathlib import Path
 import klayout.db as kdb
 
 ROOT = Path(__file__).resolve().parent.parent
-REMOVED_LAYERS = ["M8", "M9", "V7", "V8"]
+REMOVED_LAYERS = ["M8", "M9", "V7", "V8", "V9"]
 SLVT_SHARE = 25.0
 STRAP_SHARE = 30.0
 STRAP_LAYERS = ["M6", "M7"]

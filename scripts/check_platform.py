@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that the seven-metal platform differs from the ASAP7 kit only by M8, M9, V7 and V8."""
+"""Check that the seven-metal platform differs from the ASAP7 kit only by M8, M9, their vias V7, V8 and V9, and Pad."""
 
 import argparse
 import difflib
@@ -8,9 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED = {"M8", "M9", "V7", "V8"}
-REMOVED_LEVELS = {8, 9}
-TOKEN = re.compile(r"\b(M8|M9|V7|V8)\b")
+REMOVED = {"M8", "M9", "V7", "V8", "V9", "Pad"}
+REMOVED_LEVELS = {8, 9, 10}
+TOKEN = re.compile(r"\b(M8|M9|V7|V8|V9|Pad)\b")
 MARKER = "KIT"
 
 
@@ -73,7 +73,7 @@ def rcx_tables(text):
     for line in text.splitlines():
         if line.startswith("LayerCount"):
             continue
-        if line.startswith("Metal "):
+        if line.startswith("Metal ") or line.startswith("END DensityModel"):
             header = tuple(line.split())
             if header in tables:
                 raise ValueError(f"table {' '.join(header)} appears twice")
@@ -87,20 +87,15 @@ def levels(header):
     return [int(word) for word in header[1:] if word.isdigit()]
 
 
-def seven_metal_header(header):
-    moved = {level: level - 2 for level in range(10, 20)}
-    return tuple(str(moved.get(int(word), int(word))) if word.isdigit() else word for word in header)
-
-
 def compare_rcx(kit_text, own_text, problems):
     kit_count, kit = rcx_tables(kit_text)
     own_count, own = rcx_tables(own_text)
     if own_count != kit_count - len(REMOVED_LEVELS):
-        problems.append(f"LayerCount is {own_count}, the kit's {kit_count} less two was expected")
+        problems.append(f"LayerCount is {own_count}, the kit's {kit_count} less {len(REMOVED_LEVELS)} was expected")
     wanted = {}
     for header, body in kit.items():
-        if not REMOVED_LEVELS & set(levels(header)) or header == ("preamble",):
-            wanted[seven_metal_header(header)] = body
+        if not REMOVED_LEVELS & set(levels(header)) or header[0] != "Metal":
+            wanted[header] = body
     for header in sorted(set(wanted) | set(own)):
         label = " ".join(header)
         if header not in own:

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Derive the seven-metal ASAP7 platform (no M8, M9, V7 or V8) from the installed kit."""
+"""Derive the seven-metal ASAP7 platform from the installed kit.
+
+M8 and M9 go with their vias V7, V8 and V9. V9 joins M9 to the bump layer Pad, so Pad goes too: with them left in,
+V9 would sit on M7 without a via definition, and the detailed router stops on M7 straps (segmentation fault in
+track assignment). Nothing else changes.
+"""
 
 import argparse
 import os
@@ -8,8 +13,8 @@ import shutil
 import sys
 from pathlib import Path
 
-REMOVED = ("M8", "M9", "V7", "V8")
-REMOVED_LEVELS = (8, 9)
+REMOVED = ("M8", "M9", "V7", "V8", "V9", "Pad")
+REMOVED_LEVELS = (8, 9, 10)
 NAMES = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
@@ -55,20 +60,15 @@ def drop_lines(text, pattern):
 
 
 def derive_tracks(text):
-    return drop_lines(text, r"^\s*make_tracks\s+(M8|M9)\b")
+    return drop_lines(text, r"^\s*make_tracks\s+(M8|M9|Pad)\b")
 
 
 def derive_set_rc(text):
-    return drop_lines(text, r"^\s*set_layer_rc\s+-(layer|via)\s+(M8|M9|V7|V8)\b")
-
-
-def renumber(level):
-    """Routing level in the seven-metal stack: the layer above M9 (Pad) moves down by two."""
-    return level - len(REMOVED_LEVELS) if level > max(REMOVED_LEVELS) else level
+    return drop_lines(text, r"^\s*set_layer_rc\s+-(layer|via)\s+(M8|M9|V7|V8|V9|Pad)\b")
 
 
 def derive_rcx(text):
-    """Drop every table of M8 or M9 and every table that has them as a neighbour, and renumber Pad."""
+    """Drop every table of M8, M9 or Pad and every table that has one of them as a neighbour."""
     total = int(re.search(r"^LayerCount\s+(\d+)", text, re.M)[1])
     result, skipping = [], False
     for line in text.splitlines(keepends=True):
@@ -79,8 +79,7 @@ def derive_rcx(text):
             levels = [int(word) for word in words[1:] if word.isdigit()]
             skipping = any(level in REMOVED_LEVELS for level in levels)
             if not skipping:
-                new = [str(renumber(int(word))) if word.isdigit() else word for word in words]
-                result.append(" ".join(new) + "\n")
+                result.append(line)
         elif words[:2] == ["END", "DensityModel"]:
             skipping = False
             result.append(line)
@@ -90,9 +89,9 @@ def derive_rcx(text):
 
 
 def derive_layer_map(text):
-    text = re.sub(r"'(M8|M9|V7|V8)(\.\w+)? : \d+/\d+';", "", text)
-    text = drop_lines(text, r"<connection>[^<]*\b(M8|M9|V7|V8)\b")
-    return drop_lines(text, r"<symbols>(M8|M9|V7|V8)=")
+    text = re.sub(r"'(M8|M9|V7|V8|V9)(\.\w+)? : \d+/\d+';", "", text)
+    text = drop_lines(text, r"<connection>[^<]*\b(M8|M9|V7|V8|V9|Pad)\b")
+    return drop_lines(text, r"<symbols>(M8|M9|V7|V8|V9|Pad)=")
 
 
 DERIVED = {
