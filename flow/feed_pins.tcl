@@ -1,5 +1,6 @@
-# M7 feed pins: a 16 um pad every 50 um for each supply, VSS offset by half a pitch.
+# M7 feed pins: a 16 um pad every 50 um for each supply, VDD offset by half a pitch from VSS.
 # Each pin is the part of a strap of its net that lies under a pad.
+# VSS pads start at the die's south-west corner, so the west and south strips are fed from their edge.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -7,7 +8,7 @@ set m7 [[ord::get_db_tech] findLayer M7]
 set pad [expr {16 * $micron}]
 set pad_pitch [expr {50 * $micron}]
 
-foreach net_name {VDD VSS} start {25 50} {
+foreach net_name {VDD VSS} start {25 0} {
   set net [$block findNet $net_name]
   set term [$block findBTerm $net_name]
   if {$term eq "NULL"} {
