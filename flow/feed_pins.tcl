@@ -1,6 +1,7 @@
 # M7 feed pins: a 16 um pad every 50 um for each supply, VDD offset by half a pitch from VSS.
 # Each pin is the part of a strap of its net that lies under a pad.
-# VSS pads start at the die's south-west corner, so the west and south strips are fed from their edge.
+# VSS pads start at the die's south-west corner, so the west and south strips are fed from their edge, and a pad
+# that only overhangs the die still feeds the straps under its inner part.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -28,8 +29,8 @@ foreach net_name {VDD VSS} start {25 0} {
   }
 
   set pins 0
-  for {set x [expr {$start * $micron}]} {$x < [$die xMax]} {incr x $pad_pitch} {
-    for {set y [expr {$start * $micron}]} {$y < [$die yMax]} {incr y $pad_pitch} {
+  for {set x [expr {$start * $micron}]} {$x - $pad / 2 < [$die xMax]} {incr x $pad_pitch} {
+    for {set y [expr {$start * $micron}]} {$y - $pad / 2 < [$die yMax]} {incr y $pad_pitch} {
       set pad_left [expr {$x - $pad / 2}]
       set pad_right [expr {$x + $pad / 2}]
       set pad_bottom [expr {$y - $pad / 2}]
