@@ -126,12 +126,11 @@ Both resets must be held inactive while the chains shift.
 Supply feed points
 ==================
 
-The block's supplies are fed on M7 only, from 16 um pads at a 50 um pitch. VDD pads are centred at (25 + 50i,
-25 + 50j) um from the die's south-west corner and VSS pads at (50 + 50i, 50 + 50j). A feed pin is the part of an M7
-strap of the pad's net that lies under the pad, and run ``base`` has 15 VDD and 12 VSS pads with 39 feed pins. The
-block's drop limit of 2.5% per rail is counted from these pins, so the drop of the chip's grid down to them comes on
-top. The plan's drop estimate misses that limit on VSS (*llc_tag implementation plan*, section Drop estimate), so the
-feed points or the grid may still change.
+The block's supplies are fed on M7 only, from 16 um pads at a 50 um pitch. VSS pads are centred at (50i, 50j) um
+from the die's south-west corner and VDD pads at (25 + 50i, 25 + 50j), and a pad that overhangs the die edge feeds the
+straps under its inner part. A feed pin is the part of an M7 strap of the pad's net that lies under the pad: 24 for
+VDD and 28 for VSS. The block's drop limit of 2.5% per rail is counted from these pins, so the drop of the chip's grid
+down to them comes on top.
 
 
 Hand-off views

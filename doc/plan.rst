@@ -504,11 +504,11 @@ the table, and the pair repeats at the pitch.
 Stacked vias join the rails to M5 at every crossing, and M5 to M6 and M6 to M7 likewise. V6 uses a cut pitch of
 0.078 um, because at the generator's default pitch its cuts stand 34 nm apart where the kit's rules want 45 nm.
 
-Each rail is fed on M7 from 16 um pads at a 50 um pitch. VDD pads are centred at (25 + 50i, 25 + 50j) um from the
-die's south-west corner, and VSS pads at (50 + 50i, 50 + 50j), half a pitch away in both directions. The die of run
-``base`` holds 15 VDD pads and 12 VSS pads. A feed pin is the part of an M7 strap of the pad's net that lies under the
-pad, one or two straps a pad and 39 pins in all (run ``base``), and these pins are the feed points of the drop
-analysis.
+Each rail is fed on M7 from 16 um pads at a 50 um pitch. VSS pads are centred at (50i, 50j) um from the die's
+south-west corner and VDD pads at (25 + 50i, 25 + 50j), half a pitch away in both directions. A pad that overhangs the
+die counts with its inner part, so the VSS lattice has a column on the west and on the east edge and a row on the
+south edge. A feed pin is the part of an M7 strap of the pad's net that lies under the pad, and these pins are the
+feed points of the drop analysis: 24 for VDD and 28 for VSS.
 
 Track share is counted per layer over the core. The floorplan check counts the tracks that a strap covers together
 with the layer's minimum spacing on each side, 6 tracks of 0.064 um for a 0.288 um M6 strap and 10 for a 0.544 um M7
@@ -558,52 +558,32 @@ platform's RC setup.
 
 For one net, the M6 straps act as a sheet of 0.380 / 0.288 x 5.4 = 7.13 ohm/sq in x, and the M7 straps as 0.400 /
 0.544 x 10.8 = 7.94 ohm/sq in y. The sums below follow each current path in one direction, with 2.56 uA/um² over the
-macro band and the cells' 1.76 above it. A point that the pads feed only diagonally, such as a corner of the core, sees
-more than such a sum, so the sums are lower bounds. VSS is the worse net, because its pads start half a pitch later
-and leave 45.6 um of the west edge and 39.8 um of the south edge before the first VSS feed pin.
+macro band and the cells' 1.76 above it. A point that the pads feed only diagonally sees more than such a sum, so the
+sums are lower bounds. VDD is the worse net, because its last pad row lies 30.9 um below the core's north edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 46 18
 
-   * - Part of the VSS drop
+   * - Part of the VDD drop
      - Arithmetic
      - Drop (mV)
-   * - West strip over the macro band, from the core edge to the feed pin of the first pad column at x = 45.6 um, fed
-       from one side on M6
-     - 2.56e-6 x 7.13 x 45.6² / 2
-     - 19.0
-   * - M7 of that pad column, 34 um between pads fed at both ends
-     - 2.56e-6 x 7.94 x 34² / 8
-     - 2.9
-   * - M5 between M6 straps, 5.4 um fed at both ends, collecting 3.05 uA/um² over 5.4 um at 3.8 ohm/um
-     - 16.5e-6 x 3.8 x 5.4² / 8
-     - 0.23
-   * - V5 at an M5 and M6 crossing, 89 uA through four cuts
-     - 89e-6 x 11.8 / 4
-     - 0.26
-   * - V6 at an M6 and M7 crossing under a pad, 1.1 mA through at least 21 cuts
-     - 1.1e-3 x 8.2 / 21
-     - 0.43
-   * - Stack from M5 to a rail (V4, V3 and V2 single cuts), cells at twice the average over 5.4 x 0.54 um²
-     - 10.3e-6 x 46.2
-     - 0.48
-   * - Rail between M5 straps, 5.4 um, with the platform's larger RC-setup values for M1 and M2 in parallel
-       (28 ohm/um)
-     - 1.9e-6 x 28 x 5.4² / 8
-     - 0.19
+   * - North strip over the cells, from the last pad row to the core edge, fed from one side on M7
+     - 1.76e-6 x 7.94 x 30.9² / 2
+     - 6.7
+   * - M6 along that pad row, 34 um between pads fed at both ends
+     - 1.76e-6 x 7.13 x 34² / 8
+     - 1.8
+   * - M5, V5, V6, the stack to a rail and the rail, as local terms
+     - 0.23 + 0.26 + 0.43 + 0.48 + 0.19
+     - 1.6
    * - Total
      -
-     - 23.5
+     - 10.1
 
-For VDD the worst strip is the north one, 30.9 um from the top of the last pad row to the core's north edge, over
-cells only: 1.76e-6 x 7.94 x 30.9² / 2 = 6.7 mV. With M6 along that pad row (34 um between pads, 1.8 mV) and the same
-local terms (1.6 mV) VDD comes to at least 10.1 mV.
-
-At the assumed power VSS misses the limit by at least 6 mV, and VDD keeps less than 7.4 mV of margin before its
-corners are counted. By this estimate the grid as built misses the drop limit on VSS. The straps use half of their
-track limit, so a denser M6 or M7 grid is possible, and VSS feed points nearer the west and south edges would remove
-the long strips. Sign-off's drop analysis at the workload's measured power decides.
+VSS has no strip wider than 25 um along any edge, and its worst interior point, between two pad columns and two pad
+rows, comes to at least 2.56e-6 x 7.13 x 34² / 8 + 2.56e-6 x 7.94 x 34² / 8 + 1.6 = 7.1 mV. Both are lower bounds with
+margin against 17.5 mV at the assumed power. Sign-off's drop analysis at the workload's measured power decides.
 
 
 Seven-layer stack
