@@ -67,3 +67,13 @@ columns stay empty until a run reaches routing.
      -
      - 6,643
      - Global route of ``base``
+   * - ``base``
+     - 45ab66e
+     - detailed route, stopped in track assignment
+     -
+     -
+     -
+     -
+     -
+     -
+     - Detailed route stops in track assignment
