@@ -40,8 +40,8 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        credit.
      - serious
      - The enable of every clock gate includes the synchronous reset.
-     - bench run ``+test=core_reset`` (no response or credit after the reset that the bench did not cause). The
-       four-state reset simulation is not written yet.
+     - bench run ``+test=core_reset`` (no response or credit after the reset that the bench did not cause) and the
+       four-state reset simulation ``make reset-xcheck``, which CI runs
    * - R4
      - With channels of 24 um (compare) and 14 um (count) the band was 242.4 um wide, while about 5,100 um² of cells
        give a 52%, 3:2 core of 240 x 160 um. The 84 um macros also did not fit a south half of 80 um.
@@ -132,14 +132,14 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
        exists.
      - open
-     - The sequencer registers stand at the east edge with strong drivers. Nothing more can be decided before clock
-       tree synthesis.
-     - sign-off's port register skew check after clock tree synthesis (not run yet)
+     - The sequencer registers stand at the east edge with strong drivers. After the tree of run ``base`` the east
+       port registers lie within +17.5 ps (SS) and -6.0 ps (FF) of the mean arrival, against 55 ps allowed.
+     - the flow's clock report of run ``base``; sign-off's port register skew check (not run yet)
    * - Open
      - The VSS feed pads start 50 um from the die's corner, half a pitch after VDD's, so the west 45.6 um of the core
        has no VSS feed. With M6 straps of 0.288 um every 5.4 um, the plan's drop estimate for VSS is at least 23.5 mV
        against 17.5 mV at the assumed 60 mW.
      - serious
-     - None yet. The straps use about half of their track limit, so a denser grid or VSS feed points nearer the
-       edges are possible.
+     - The VSS pads now start at the die's south-west corner, and pads that overhang the die edge count, so VSS has
+       28 feed pins with a column on each side edge. The estimate is now at least 7.1 mV for VSS and 10.1 mV for VDD.
      - sign-off's drop analysis at the workload's power (not run yet)
