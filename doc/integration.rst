@@ -118,7 +118,7 @@ Test mode
    * - ``scan_en``
      - 0 in operation, 1 while the chains shift
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - eight chains of 922 or 923 flops each (run ``base``)
+     - eight chains of 922 or 923 flops each (run ``base``); ``scan_out`` is 0 while ``scan_mode`` is 0
 
 Both resets must be held inactive while the chains shift.
 

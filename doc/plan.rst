@@ -233,7 +233,9 @@ synthesis and stitches the chains by location after global placement. No chain e
 In ``scan_mode`` the reset synchronizers are bypassed, so the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
 the register port's flops take ``clk`` through the test clock mux (``clock_mux``). All chains thus run on one clock and
 need no lockup latches. The kit has no mux cell, so ``clock_mux`` is an ``AO22x2`` with an ``INVx1`` that drives its
-functional select. The RTL declares the scan ports and ties ``scan_out`` low until scan insertion.
+functional select. The RTL declares the scan ports and ties ``scan_out`` low. The stitching drives each
+``scan_out`` from its chain's last flop through an ``AND2x2`` with ``scan_mode``, so ``scan_out`` stays low outside
+scan test in the netlist as in the RTL.
 
 
 Memories

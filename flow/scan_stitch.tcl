@@ -21,6 +21,9 @@ if {$count < $chains} {
   utl::error FLW 930 "only $count scan flops"
 }
 
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -38,7 +41,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low; the tie cell goes and the port takes the chain's last QN.
+  # The RTL ties scan_out low; the tie cell goes and the port takes the chain's last QN through an AND with
+  # scan_mode, so that scan_out stays low outside scan test as the RTL has it.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect
@@ -53,6 +57,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $port connect $previous
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
   utl::info FLW 932 "chain $chain: [expr {$last - $first + 1}] flops"
 }
+
+# the gates and any new net join the supplies
+global_connect

@@ -307,7 +307,8 @@ def check_scan(check, facts, settings):
         if port_net.get(port) == net:
             return True
         for name, _ in loads.get(net, []):
-            if re.match(r"(BUF|INV)", masters.get(name, "")) and name not in seen:
+            # buffers, inverters and the scan_mode gate in front of each scan_out
+            if re.match(r"(BUF|INV|AND2)", masters.get(name, "")) and name not in seen:
                 seen.add(name)
                 if any(reaches_port(out, port, seen) for out in outputs.get(name, {}).values()):
                     return True

@@ -481,9 +481,23 @@ def trace_chains(netlist, cells):
             scan_flops[name] = {pin: cell.state_output(pin) for pin in cell.outputs}
 
     outputs = {root(f"scan_out[{index}]"): index for index in range(CHAINS)}
+    scan_mode = root("scan_mode")
+
+    def gated(master, pins, pin):
+        """A gate whose other inputs all sit on scan_mode passes the chain in scan test: its inversion, or None."""
+        cell = cells[master]
+        others = [other for other in cell.inputs if other != pin]
+        if cell.flops or cell.latches or cell.tables or len(cell.outputs) != 1 or not others:
+            return None
+        if any(other not in pins or root(pins[other][0]) != scan_mode for other in others):
+            return None
+        function = cell.functions[cell.outputs[0]]
+        high = function.evaluate({pin: True, **{other: True for other in others}})
+        low = function.evaluate({pin: False, **{other: True for other in others}})
+        return None if high == low else not high
 
     def reach(net, inverted):
-        """Scan inputs and scan_out ports reached from a net through buffers and inverters."""
+        """Scan inputs and scan_out ports reached from a net through buffers, inverters and scan_mode gates."""
         found, stack, seen = [], [(root(net), inverted)], set()
         while stack:
             net, inverted = stack.pop()
@@ -500,6 +514,10 @@ def trace_chains(netlist, cells):
                         stack.append((root(pins[output][0]), inverted ^ buffers[master]))
                 elif master in scan_flops and pin == "SI":
                     found.append(("flop", instance, inverted))
+                elif (inverts := gated(master, pins, pin)) is not None:
+                    output = cells[master].outputs[0]
+                    if output in pins:
+                        stack.append((root(pins[output][0]), inverted ^ inverts))
         return found
 
     chains, used = [], set()
