@@ -40,9 +40,9 @@ for `func` and `shift`, and the flow through detailed placement, with the floorp
 eight chains and the early sign-off passing. The clock tree and global route meet setup and hold.
 
 Open: detailed routing, GDS and the full sign-off in both modes and at all corners; the hand-off views, which
-`make views` writes from the routed database. The scan-inserted netlist drives each chain's last flop on `scan_out`,
-where the specification and the bench expect 0 outside scan test, so gate simulation of the final netlist is
-expected to fail until the stitching gates the chain outputs with `scan_mode`.
+`make views` writes from the routed database. The routed run must be repeated with the current scan stitching, which
+puts an AND with `scan_mode` in front of each `scan_out` so that the netlist keeps it low outside scan test, as the
+RTL and the interface do.
 
 ## Using it
 
