@@ -77,3 +77,13 @@ columns stay empty until a run reaches routing.
      -
      -
      - Detailed route stops in track assignment
+   * - ``sg``
+     - e149b86
+     - detailed placement, 4 threads
+     - +96.1
+     - 0
+     - -10.1
+     -
+     -
+     -
+     - Scan outputs gated with scan_mode
