@@ -7,8 +7,7 @@ functional values on ``scan_out`` and fail the bench in gate simulation, while e
 out. The script now puts an ``AND2x2_ASAP7_75t_L`` between the last flop and the port, with ``scan_mode`` on its
 other input, and reconnects the supplies.
 
-Run ``sg`` repeated placement from the floorplan of ``base`` with the new script, at 4 threads instead of 8, so its
-placement differs from ``base``::
+Run ``sg`` repeated placement from the floorplan of ``base`` with the new script, at 4 threads::
 
    [INFO FLW-0932] chain 0: 922 flops
    ...
@@ -19,4 +18,6 @@ placement differs from ``base``::
 
 Early sign-off on its ``3_place.odb`` passed lock, placement, exceptions, constrained and sdc, with 8 fewer timed
 endpoints in ``func`` than ``base`` (33,834): the gated ``scan_out`` ports are constant there. Placed setup slack was
-+96.1 ps at SS with ideal clocks. The routed run has not been repeated with the gates yet.
++96.1 ps at SS with ideal clocks. CI placed the same commit from a clean clone at 8 threads and also read +96.1 ps,
+so the change against ``base`` (+63.6 ps) comes from the eight gates moving global placement, not from the thread
+count. The routed run has not been repeated with the gates yet.

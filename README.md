@@ -15,7 +15,8 @@ tag, count), the four predictor macros above the two compare channels, and the M
 Figures come from run `base` of the RTL at commit 8cd216a and the flow at commit 0f4bb3f: after detailed placement
 with ideal clocks, after the clock tree and after global route, each with the project SDC at SS (setup) and FF
 (hold). The bench figures come from `signoff run --only bench` on the same RTL. Detailed routing is in progress, so
-nothing here is signed off.
+nothing here is signed off. The current scripts (commit e149b86, with the scan_out gates) place the design at
++96.1 ps WNS at SS, as CI measured on a clean clone; the later stages have not been repeated with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
