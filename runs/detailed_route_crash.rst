@@ -24,3 +24,29 @@ floorplan on, so the whole flow was run again from synthesis.
 The same rerun also starts the VSS feed pads at the die's south-west corner. The plan's drop estimate for the flow's
 grid gave VSS at least 23.5 mV against the 17.5 mV limit, most of it in the 45.6 um strip along the west edge that
 had no VSS pad.
+
+On the rerun, track assignment completed and detailed routing went on; it was still running, on the scan stitching
+that came before the ``scan_out`` gates, when the session's work stopped. Violations after each optimization
+iteration, with the machine shared with other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Wall time (min)
+   * - 0
+     - 25,468
+     - 22
+   * - 1
+     - 6,093
+     - 27
+   * - 2
+     - 5,254
+     - 34
+   * - 3
+     - 313
+     - 20
+
+Most of the first iteration's violations were on M2 and M3 (end-of-line keep-out, corner spacing, shorts).
+

@@ -87,3 +87,13 @@ columns stay empty until a run reaches routing.
      -
      -
      - Scan outputs gated with scan_mode
+   * - ``base``
+     - bdbdaf0
+     - detailed route, iteration 3 of the router (stopped with the session)
+     -
+     -
+     -
+     -
+     - 313 router violations
+     -
+     - Detailed route stops in track assignment

@@ -40,7 +40,8 @@ Closed: the specification and its review table, the Murphi models, the RTL at fu
 for `func` and `shift`, and the flow through detailed placement, with the floorplan check, the scan shift through all
 eight chains and the early sign-off passing. The clock tree and global route meet setup and hold.
 
-Open: detailed routing, GDS and the full sign-off in both modes and at all corners; the hand-off views, which
+Open: detailed routing (a run on the platform without V9 and Pad came down to 313 router violations after its third
+iteration), GDS and the full sign-off in both modes and at all corners; the hand-off views, which
 `make views` writes from the routed database. The routed run must be repeated with the current scan stitching, which
 puts an AND with `scan_mode` in front of each `scan_out` so that the netlist keeps it low outside scan test, as the
 RTL and the interface do.
