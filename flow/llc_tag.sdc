@@ -30,10 +30,10 @@ if {$mode eq "func"} {
     set_false_path -setup -from [get_ports scan_en]
   }
 } else {
-  # Shift mode: the reg-domain flops take clk through the test clock mux and the resets bypass their synchronizers.
+  # Test mode: the reg-domain flops take clk through the test clock mux and the resets bypass their synchronizers.
   set_case_analysis 1 [get_ports scan_mode]
-  # Every flop shifts while scan enable is held high.
-  set_case_analysis 1 [get_ports scan_en]
+  # Scan enable is left free, so that both shift (scan_en 1) and capture (scan_en 0) are timed on clk, the
+  # capture paths between the core and the register port included.
 }
 
 # derates: 5% on cells and nets, 10% on the typical-only macros
