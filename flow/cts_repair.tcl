@@ -161,11 +161,14 @@ foreach pin $::llc_detached_clock_pins {
   $iterm connect $net
   utl::info FLW 943 "$inst_name/$pin_name on [$net getName], target [picoseconds $target] ps"
 }
+
+# scan chains on the built tree
+source $::env(LLC_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # repair at SS (setup) and FF (hold)
-# Scan chains hop between gated and free branches of the tree, so hold repair needs more buffers than the
-# resizer's default cap of 20% of the instances. What is left is repaired again after global routing.
+# The SRAM inputs and the chain hops left between leaf nets need more hold buffers than the resizer's default cap
+# of 20% of the instances. What is left is repaired again after global routing.
 if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 944 "timing repair stopped: $message"
 }

@@ -6,9 +6,19 @@ SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views
 
 .PHONY: cts route final signoff route-check
 
+# The shift mode's hold repair runs in a session of its own after the tree, and writes the database that global
+# routing reads.
+SHIFT_REPAIRED = $(FLOW_RESULTS)/4_2_shift_repair.done
+
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(SHIFT_REPAIRED)
 	cat $(FLOW_REPORTS)/llc_cts.txt
+
+$(SHIFT_REPAIRED): $(FLOW_RESULTS)/4_1_cts.odb flow/shift_repair.tcl flow/llc_tag.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
+	grep 'FLW-0950' $(FLOW_WORK)/logs/asap7/llc_tag/$(FLOW_VARIANT)/4_2_shift_repair.log
+	touch $@
 
 route: cts
 	$(ORFS) route
