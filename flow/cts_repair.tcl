@@ -94,11 +94,12 @@ set clock_mean [expr {[mean_clock_arrival clk slow] * 1.05e-12}]
 utl::info FLW 941 "clk: [llength $candidates] tree nets, late mean register arrival [picoseconds $clock_mean] ps at SS"
 
 # SRAM clocks
-# Each SRAM is clocked ahead of the flops, so that its 50 ps input hold is met by the flops' clock-to-output
-# rather than by hold buffers in the compare channels. Read paths gain the same time, write paths have slack.
-# A buffer at the SRAM's clock pins takes the pin load and the wire off the tree net that feeds it, which is
-# chosen among the tree nets driven within reach of the SRAM.
-set macro_lead 40e-12
+# Each SRAM is clocked about 100 ps ahead of the flops, so that its 50 ps input hold at FF is met by the flops'
+# clock-to-output and the lead rather than by hold buffers in the compare channels. At 40 ps the SRAM inputs still
+# took about 1,100 hold buffer chains. Read paths gain the lead, and the write and address paths keep over 300 ps of
+# setup slack at SS. A buffer at the SRAM's clock pins takes the pin load and the wire off the tree net that feeds it,
+# which is chosen among the tree nets driven within reach of the SRAM.
+set macro_lead 100e-12
 set buffer_delay 20e-12
 set reach [expr {30 * $micron}]
 set sram_pins [dict create]
