@@ -75,8 +75,11 @@ reset with it and drop their work in flight. It must be held low for at least 8 
 port's crossing needs. It is asserted asynchronously and released through the block's own synchronizer. After the
 release the block runs a sweep of 256 cycles and then returns its credits.
 
-``reg_rst_n`` resets only the register port's ``reg_clk`` side and may be used alone, for at least one ``reg_clk``
-cycle. The core keeps running through it, and an access that had reached the core completes there.
+``reg_rst_n`` resets only the register port's ``reg_clk`` side and may be used alone, for at least three ``reg_clk``
+cycles. The core keeps running through it, and an access that had reached the core completes there. The register
+master must reset with ``reg_rst_n`` too. It drops its access and holds ``reg_req`` low while ``reg_rst_n`` is low, so
+that a ``reg_req`` that is high after the release is always a new access. A master that kept ``reg_req`` high through
+the reset would have its access performed a second time.
 
 
 What the sequencer must do
@@ -85,8 +88,10 @@ What the sequencer must do
 * Send at most one fill done every two cycles, so ``fill_valid`` is never high in two consecutive cycles.
 * Send exactly one fill done for each ``FILL`` command, once the data is in the way, with the line's new state
   (``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``).
-* Take every command, one a cycle at most, and carry out the commands of a set in the order received. A ``READ`` that
-  hits a ``FILL_PENDING`` way is ordered after that way's fill.
+* Take every command, one a cycle at most, and carry out the commands of a set in the order received. A ``READ`` or
+  ``WRITE`` of a way whose fill is outstanding is ordered after that fill.
+* Send no fill done for a ``WRITE``. Its data goes into the way after the outstanding fill, and the fill's own done
+  then makes the line ``MODIFIED``.
 * Reset with ``rst_n``, and send no fill done for a command received before the reset.
 
 
@@ -100,6 +105,13 @@ What the mesh stop must do
 * Treat a response with ``resp_state`` ``ERROR`` and ``resp_hit`` 1 (the fatal mark) as a link error. Its
   ``resp_txn`` cannot be trusted, so the transaction it belongs to is unknown, and the slice needs ``rst_n``.
   ``STATUS.FATAL`` records it until ``rst_n`` or a write of 1.
+* Hold a memory read of a line until every earlier write-back of that line is ordered ahead of it at memory. A
+  ``READ`` that evicts a ``MODIFIED`` line sends a command with ``cmd_writeback`` 1, and the sequencer reads the old
+  data out of the array before it goes to memory. A read of the evicted line two cycles later misses, and its
+  ``FILL`` or ``PASS`` would otherwise fetch the old data from memory. Written-back data from a ``PASS`` or from the
+  mesh stop's own write (after a tag-error response to a ``WRITEBACK``) is ordered the same way.
+* Write the data of a ``WRITEBACK`` that gets the tag-error response (``resp_state`` ``ERROR`` with ``resp_hit`` 0) to
+  memory itself, as for a ``PASS``, so that no modified data is lost.
 * Reset with ``rst_n`` and drop its requests in flight.
 
 
@@ -116,7 +128,7 @@ Test mode
      - 0 in operation. 1 for scan test, which bypasses both reset synchronizers and clocks the register port from
        ``clk``, so every chain runs on ``clk``.
    * - ``scan_en``
-     - 0 in operation, 1 while the chains shift
+     - 0 in operation and in scan capture, 1 while the chains shift
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - eight chains of 922 or 923 flops each (run ``base``); ``scan_out`` is 0 while ``scan_mode`` is 0
 

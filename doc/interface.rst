@@ -41,7 +41,7 @@ before a request reaches us, so ``req_addr`` is a 36-bit slice-local line addres
 
 Each way holds a 32-bit tag entry. Bits [26:0] are the tag, bits [29:27] the state, bit 30 is even parity over bits
 [13:0] and bit 31 is even parity over bits [29:14] (the XOR of the covered bits and the parity bit is 0). A way whose
-stored parity fails, or whose state code is 5, 6 or 7, is called a *parity-failed way*. Each way also has a 3-bit
+stored parity fails, or whose state code is 7, is called a *parity-failed way*. Each way also has a 3-bit
 current count (hits in this residency, saturating at 7) and a 3-bit average count (the prediction it was allocated
 with).
 
@@ -69,12 +69,17 @@ Line states travel in ``resp_state`` and ``fill_state``.
    * - 4
      - ``FILL_PENDING``
      - tag allocated, and the sequencer owes a fill done for the way
+   * - 5
+     - ``PENDING_MODIFIED``
+     - as ``FILL_PENDING``, and written-back data waits to be written into the way after the fill
+   * - 6
+     - ``PENDING_FLUSHED``
+     - as ``FILL_PENDING``, and the line has been flushed, so the fill done empties the way
    * - 7
      - ``ERROR``
-     - answer to an error request, never stored
-   * - 5, 6
-     - unused
-     - never sent
+     - answer to an error request or a tag error, never stored
+
+``FILL_PENDING``, ``PENDING_MODIFIED`` and ``PENDING_FLUSHED`` are the *pending* states.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +119,11 @@ Line states travel in ``resp_state`` and ``fill_state``.
      - ``PASS``
      - moves the data between requester and memory without the slice's arrays
    * - 2'd3
-     - never sent
-     -
+     - ``WRITE``
+     - writes the line's data into the way after the way's outstanding fill, and sends no fill done
+
+The sequencer performs the commands to one way in the order it receives them, so a ``READ`` or ``WRITE`` of a way
+whose fill is outstanding waits for that fill.
 
 
 Ports
@@ -514,20 +522,21 @@ Lookup
 ======
 
 A lookup compares the request tag with all 16 ways of its set. A way *matches* when it is not parity-failed, its state
-is ``SHARED``, ``EXCLUSIVE``, ``MODIFIED`` or ``FILL_PENDING``, and its tag equals the request tag. The block never
-allocates a tag that is already present, so at most one way matches. In the tables below, h is the hit way and s its
+is ``SHARED``, ``EXCLUSIVE``, ``MODIFIED``, ``FILL_PENDING`` or ``PENDING_MODIFIED``, and its tag equals the request
+tag. A ``PENDING_FLUSHED`` way never matches, since its line is gone. The block never allocates a tag that matches, so
+at most one way matches. A set can hold a matching way and a ``PENDING_FLUSHED`` way with the same tag. In the tables below, h is the hit way and s its
 state, and v is the victim way with its old state vs and old tag vt. The response always carries the request's
 ``req_txn``, and a command always carries its set index and ``req_src``.
 
-A miss of a ``READ`` or ``WRITEBACK`` steps the bank's LFSR and chooses a victim among the ways that are not
-``FILL_PENDING`` (see Replacement and prediction). When every way is ``FILL_PENDING`` the request passes through.
+A request that misses in a set holding a parity-failed way gets the tag-error response (see Errors). Otherwise a miss
+of a ``READ`` or ``WRITEBACK`` steps the bank's LFSR and chooses a victim among the ways that are not pending (see
+Replacement and prediction). When every way is pending the request passes through.
 Otherwise the predictor gives the predicted count p. When p is 0 and ``CTRL.BYPASS_ENABLE`` is set, the bank's 5-bit
 insert counter steps, and the request is bypassed unless the counter was 31 before the step, in which case it is
 inserted anyway. The counter is 0 after reset, so the 32nd zero prediction of a bank after reset is inserted. When p
 is 0 and ``BYPASS_ENABLE`` is clear, the request is allocated and the counter does not step.
 An allocation writes the victim way with the request tag, state ``FILL_PENDING``, current count 0 and average count
-p. If vs was ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` and the victim is not parity-failed, the predictor is updated for
-the evicted line.
+p. If vs was ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``, the predictor is updated for the evicted line.
 
 .. list-table:: READ
    :header-rows: 1
@@ -549,11 +558,11 @@ the evicted line.
      - request tag
      - ``READ``, h, 0
      - current count of h plus 1, saturating at 7
-   * - Hit, s is ``FILL_PENDING``
+   * - Hit, s is ``FILL_PENDING`` or ``PENDING_MODIFIED``
      - 1
      - 0
      - h
-     - ``FILL_PENDING``
+     - s
      - request tag
      - ``READ``, h, 0
      - current count of h plus 1, saturating at 7
@@ -561,9 +570,9 @@ the evicted line.
      - 0
      - 0
      - v
-     - vs (``INVALID`` if v is parity-failed)
-     - vt (0 if vs is ``INVALID`` or v is parity-failed)
-     - ``FILL``, v, 1 if vs is ``MODIFIED`` and v is not parity-failed
+     - vs
+     - vt (0 if vs is ``INVALID``)
+     - ``FILL``, v, 1 if vs is ``MODIFIED``
      - v allocated as above
    * - Miss, bypassed
      - 0
@@ -573,7 +582,7 @@ the evicted line.
      - 0
      - ``PASS``, 0, 0
      - none
-   * - Miss, every way ``FILL_PENDING``
+   * - Miss, every way pending
      - 0
      - 1
      - 0
@@ -582,7 +591,8 @@ the evicted line.
      - ``PASS``, 0, 0
      - none, and the insert counter does not step
 
-A hit on a ``FILL_PENDING`` line is a hit under fill. The sequencer orders its read after the outstanding fill.
+A hit on a ``FILL_PENDING`` or ``PENDING_MODIFIED`` line is a hit under fill. The sequencer orders its read after the
+outstanding fill and any write queued behind it.
 
 .. list-table:: WRITEBACK
    :header-rows: 1
@@ -604,14 +614,14 @@ A hit on a ``FILL_PENDING`` line is a hit under fill. The sequencer orders its r
      - request tag
      - ``FILL``, h, 0
      - h becomes ``FILL_PENDING``, current count plus 1, saturating at 7
-   * - Hit, s is ``FILL_PENDING``
+   * - Hit, s is ``FILL_PENDING`` or ``PENDING_MODIFIED``
      - 1
      - 0
      - h
-     - ``FILL_PENDING``
+     - s
      - request tag
-     - ``PASS``, h, 0
-     - none
+     - ``WRITE``, h, 0
+     - h becomes ``PENDING_MODIFIED``, current count plus 1, saturating at 7
    * - Miss
      - as ``READ``
      - as ``READ``
@@ -622,7 +632,8 @@ A hit on a ``FILL_PENDING`` line is a hit under fill. The sequencer orders its r
      - as ``READ``
 
 After a ``WRITEBACK`` hit the sequencer writes the data into the way and answers with a fill done, normally with
-``fill_state`` ``MODIFIED``. On a hit under fill the data is passed on to memory.
+``fill_state`` ``MODIFIED``. On a hit under fill the data is written after the outstanding fill, without a fill done
+of its own, and that fill's done makes the line ``MODIFIED``.
 
 .. list-table:: FLUSH
    :header-rows: 1
@@ -652,6 +663,14 @@ After a ``WRITEBACK`` hit the sequencer writes the data into the way and answers
      - request tag
      - none
      - h becomes ``INVALID``, predictor updated
+   * - Hit, s is ``PENDING_MODIFIED``
+     - 1
+     - 0
+     - h
+     - ``PENDING_MODIFIED``
+     - request tag
+     - ``READ``, h, 1
+     - h becomes ``PENDING_FLUSHED``, predictor updated
    * - Hit, s is ``FILL_PENDING``
      - 1
      - 0
@@ -659,7 +678,7 @@ After a ``WRITEBACK`` hit the sequencer writes the data into the way and answers
      - ``FILL_PENDING``
      - request tag
      - none
-     - none
+     - h becomes ``PENDING_FLUSHED``, predictor updated
    * - Miss
      - 0
      - 0
@@ -683,19 +702,27 @@ does not step the LFSR and does not touch the predictor.
      - Change in the set
      - Counted in
    * - Way ``fill_way`` is ``FILL_PENDING`` and ``fill_state`` is ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``
-     - the way's state becomes ``fill_state``, tag and counts unchanged
+     - the way's state becomes ``fill_state``
      - ``FILLS``
-   * - Any other case (way not ``FILL_PENDING``, way parity-failed, other ``fill_state``)
+   * - Way ``fill_way`` is ``PENDING_MODIFIED``, ``fill_state`` as above
+     - the way's state becomes ``MODIFIED``
+     - ``FILLS``
+   * - Way ``fill_way`` is ``PENDING_FLUSHED``, ``fill_state`` as above
+     - the way's state becomes ``INVALID``
+     - ``FILLS``
+   * - Any other case (way not pending, way parity-failed, other ``fill_state``)
      - none
      - ``FILL_DROPS``
 
-A dropped fill done changes nothing, so a way whose fill done was dropped for a bad ``fill_state`` stays
-``FILL_PENDING`` until ``rst_n``. The same holds for a fill done lost at a full FIFO.
+A fill done leaves the way's tag and counts unchanged.
+
+A dropped fill done changes nothing, so a way whose fill done was dropped for a bad ``fill_state`` stays pending
+until ``rst_n``. The same holds for a fill done lost at a full FIFO.
 
 An operation writes back only the rows that it changes: the row of the tag macro that holds the changed way, the
 count row, or both. In such a row the changed way gets its new value, with its parity recomputed, and every other way
 is written back as it was read. A ``READ`` hit changes only the current count, so it writes the count row and no tag
-row. A parity-failed way therefore stays failed until it is allocated.
+row. A parity-failed way is therefore never rewritten, and stays failed until the initialization sweep.
 
 
 Replacement and prediction
@@ -710,7 +737,7 @@ predicted to get no hits bypasses the slice. We changed the following to fit one
   pseudo-LRU, in place of one predictor of 128 sets by 16 ways with 20-bit partial tags and LRU (section 3.1).
 * A predictor miss at lookup gives ``DEFAULT_COUNT`` and allocates nothing. Entries are allocated only when a line is
   evicted or flushed (sections 3.2.2 and 3.4).
-* The expected remaining hits are floored at zero, invalid ways go first, ``FILL_PENDING`` ways are never victims,
+* The expected remaining hits are floored at zero, invalid ways go first, pending ways are never victims,
   and ties go to a start position from an LFSR rather than a random choice (section 3.3).
 * The mean at eviction is rounded toward the current count, so that a region inserted at zero and reused once returns
   to one (section 3.4).
@@ -719,8 +746,8 @@ predicted to get no hits bypasses the slice. We changed the following to fit one
 Victim choice
 -------------
 
-Every way that is not ``FILL_PENDING`` is a candidate with a 4-bit key. The key is 0 for an ``INVALID`` or
-parity-failed way, and 1 + max(avg - cur, 0) for a ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` way, where avg and cur
+Every way that is not pending is a candidate with a 4-bit key. (A set with a parity-failed way never chooses a
+victim, see Errors.) The key is 0 for an ``INVALID`` way, and 1 + max(avg - cur, 0) for a ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` way, where avg and cur
 are its average and current counts. The victim is a candidate with the least key. Among equal least keys it is the
 first way at or after the start position s = ``lfsr[3:0]``, counting upward modulo 16, where ``lfsr`` is the bank's
 LFSR value before this miss steps it.
@@ -969,7 +996,7 @@ core domain and is reset by ``rst_n`` alone.
      - ``MISSES``
      - counter
      - 0
-     - lookups that missed, of any opcode
+     - lookups that missed, of any opcode, other than those answered with the tag-error response
    * - 16'h001C
      - ``BYPASSES``
      - counter
@@ -984,7 +1011,7 @@ core domain and is reset by ``rst_n`` alone.
      - ``PASS_ALL_PENDING``
      - counter
      - 0
-     - misses passed through because every way was ``FILL_PENDING``
+     - misses passed through because every way was pending
    * - 16'h0028
      - ``FILLS``
      - counter
@@ -1086,9 +1113,12 @@ Reset and initialization
 
 ``rst_n`` resets the whole core domain of the slice. The mesh stop and the data sequencer reset with it and drop their
 own work in flight. ``rst_n`` must be held low for at least 8 cycles of ``clk``, which the register port needs (see
-below), and ``reg_rst_n`` for at least one cycle of ``reg_clk``. A domain's clock must run during its reset. The core
-domain's flops take the reset at the first rising edge of ``clk`` at which ``rst_n`` is low, and the internal reset
-ends two edges after ``rst_n`` rises.
+below), and ``reg_rst_n`` for at least three cycles of ``reg_clk``. A domain's clock must run during its reset. The
+core domain's flops take the reset at the third rising edge of ``clk`` at which ``rst_n`` is low, and the internal
+reset ends four edges after ``rst_n`` rises. The register port's side takes ``reg_rst_n`` at the third rising edge
+of ``reg_clk`` likewise. Until a domain takes its reset its logic runs on, so in the first two cycles of a reset a
+port may still make a transfer (see Ports during a reset) and a register access may still be performed, to be undone
+at the third edge.
 
 A core reset drops every request, fill done and response in flight, returns every register to its reset value and
 clears the counters. After it ends, each bank writes all 256 rows of its tag and count arrays to zero (``INVALID``,
@@ -1128,7 +1158,7 @@ a new access, so a master that holds ``reg_req`` through the reset has its acces
 A ``rst_n`` alone during an access resets the core side of the port, while the ``reg_clk`` side keeps the request. The
 access is performed before the reset, after it, or both, and the acknowledge carries the read value of the last
 performance. A write that is performed only before the reset is undone by it. The acknowledge path runs on
-``reg_clk``, so ``reg_ack`` may still rise up to about 9 ns after ``rst_n`` asserts, for an access that the core
+``reg_clk``, so ``reg_ack`` may still rise up to about 11 ns after ``rst_n`` asserts, for an access that the core
 performed just before.
 
 .. list-table:: ``rst_n`` during an access
@@ -1157,7 +1187,9 @@ and if ``rst_n`` is still low it completes after ``rst_n`` rises.
 Ports during a reset
 --------------------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The table holds from the third rising edge of the
+domain's clock after the reset pin falls, when the domain takes its reset. In the two cycles before that the ports
+behave as in operation.
 
 .. list-table::
    :header-rows: 1
@@ -1213,14 +1245,14 @@ Errors
      - ``REQ_ERRORS``
      - ``FATAL``
    * - Lookup reads one or more parity-failed ways
-     - those ways never match and count as invalid for the victim choice
+     - those ways never match, and a request that matches no good way gets the tag-error response
      - ``TAG_PARITY_ERRORS``
      - ``TAG_PARITY``
    * - Fill done finds its bank's FIFO full
      - fill done dropped
      - ``FILL_OVERFLOWS``
      - ``FILL_OVERFLOW``
-   * - Fill done names a way that is not ``FILL_PENDING``, or a state other than S, E or M
+   * - Fill done names a way that is not pending or is parity-failed, or a state other than S, E or M
      - fill done dropped at lookup
      - ``FILL_DROPS``
      -
@@ -1235,7 +1267,18 @@ sends no command, and is not counted in ``LOOKUPS``. Its response has ``resp_sta
 ``resp_tag`` 0, ``resp_bypass`` 0, the received ``resp_txn``, and ``resp_hit`` 0. When ``req_parity[0]`` fails the
 transaction ID itself is in doubt, so ``resp_hit`` is 1 as a fatal mark and ``STATUS.FATAL`` is set. The mesh stop
 treats that answer as a link error that needs ``rst_n``. Fill dones and error requests are never counted in
-``TAG_PARITY_ERRORS``. A rate of fill dones above the limit of the fill-done channel can overflow a FIFO and leave a
+``TAG_PARITY_ERRORS``.
+
+A stored tag entry with bad parity can no longer be trusted with its tag or its state, and it may hold the only record
+of a modified line. Such a way is therefore never matched, chosen as a victim or filled. A request that hits a good
+way of the set proceeds as usual. Any other request to the set (``READ``, ``WRITEBACK`` or ``FLUSH``) gets the
+*tag-error response*, which looks like the answer to an error request (``resp_state`` ``ERROR``, ``resp_way`` 0,
+``resp_tag`` 0, ``resp_bypass`` 0, ``resp_hit`` 0, the request's ``resp_txn``). It sends no command, writes no array,
+steps neither the LFSR nor the insert counter and leaves the predictor alone. It is counted in ``LOOKUPS`` and
+``TAG_PARITY_ERRORS``. The mesh stop writes the data of a ``WRITEBACK`` so answered to memory itself, as for a
+``PASS``. The failed way is cleared only by the initialization sweep after ``rst_n``.
+
+A rate of fill dones above the limit of the fill-done channel can overflow a FIFO and leave a
 way ``FILL_PENDING`` until the next ``rst_n``.
 
 
@@ -1267,11 +1310,11 @@ Requests and fill dones that share a set, a way, a FIFO or a register are resolv
    * - A fill done and a request of one set already selected
      - The request goes first.
    * - A fill done and a ``WRITEBACK`` hit on the same ``FILL_PENDING`` way
-     - If the ``WRITEBACK`` goes first it gets ``PASS`` and changes nothing. If it goes second it finds the filled
-       line and makes it ``FILL_PENDING`` again with a ``FILL``.
+     - If the ``WRITEBACK`` goes first it gets ``WRITE`` and the fill done makes the line ``MODIFIED``. If it goes
+       second it finds the filled line and makes it ``FILL_PENDING`` again with a ``FILL``.
    * - A fill done and a ``FLUSH`` of the same ``FILL_PENDING`` way
-     - If the ``FLUSH`` goes first it changes nothing and the fill done applies. If it goes second it removes the
-       filled line.
+     - If the ``FLUSH`` goes first the way becomes ``PENDING_FLUSHED`` and the fill done empties it. If it goes second
+       it removes the filled line. Either way the line is gone once both are done.
    * - Two fill dones to one bank
      - Applied in arrival order, one per select slot. They can never arrive in the same cycle. If both name the same
        way, the first applies and the second is dropped and counted in ``FILL_DROPS``.

@@ -187,7 +187,11 @@ Clocks, resets and modes
    * - ``shift``
      - 10 ns
      - not used
-     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_mode`` = 1, ``scan_en`` free
+
+The ``shift`` mode leaves ``scan_en`` free, so that it times scan capture as well as scan shift. In capture the
+register port's flops run on ``clk`` too, so the paths between them and the core (the crossings of ``func``) get a hold
+check there. A mode that held ``scan_en`` at 1 would check no capture path at all.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +202,18 @@ Clocks, resets and modes
      - Implementation
    * - ``rst_n``
      - ``clk``
-     - ``reset_sync`` with asynchronous assertion and synchronous release, bypassed by ``scan_mode``. Every other flop
-       has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+     - ``reset_sync`` with asynchronous assertion and synchronous release, followed by two flops in the domain and
+       bypassed by ``scan_mode``. Every other flop has a synchronous reset, because no ASAP7 scan flop has an
+       asynchronous one.
    * - ``reg_rst_n``
      - ``reg_clk``
      - its own ``reset_sync``, likewise bypassed by ``scan_mode``
+
+The synchronous resets and the reset term of every clock gate's enable come from the second of the two flops behind
+the synchronizer. The synchronizer's own output falls as soon as the pin does, at any point in the cycle, and logic
+that sampled it directly would take the reset at one edge in some flops and one edge later in others. A register
+write that meets ``reg_rst_n`` that way could raise the crossing's request level while some holding flops keep old
+bits. The two flops make the assertion synchronous too, at the cost of two more cycles of reset latency.
 
 The register port's crossings run through ``sync_2ff`` synchronizers. A request level goes from ``reg_clk`` into the
 core, and a done level comes back. The address, data and write flag wait in ``reg_clk`` flops with no reset. When the
@@ -214,8 +225,8 @@ never changes fields that the other side is sampling.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles because of this crossing. A core reset leaves the
 ``reg_clk`` side's request level high until the done level of an access performed before the reset reaches it, at
-most 16 ns after the request was taken. The core's request synchronizer samples again no earlier than three ``clk``
-edges after ``rst_n`` rises, so with 8 cycles of reset that is at least 11.1 ns after ``rst_n`` asserted, and by then
+most 16 ns after the request was taken. The core's request synchronizer samples again no earlier than five ``clk``
+edges after ``rst_n`` rises, so with 8 cycles of reset that is at least 13.3 ns after ``rst_n`` asserted, and by then
 the request level of an acknowledged access has fallen. With a shorter reset the core could see the old request level
 and perform an access a second time after it was acknowledged. *llc_tag interface*, section Register access across a
 reset, gives the outcomes.

@@ -35,6 +35,8 @@ package llc_pkg;
   localparam logic [2:0] STATE_EXCLUSIVE = 3'd2;
   localparam logic [2:0] STATE_MODIFIED = 3'd3;
   localparam logic [2:0] STATE_FILL_PENDING = 3'd4;
+  localparam logic [2:0] STATE_PENDING_MODIFIED = 3'd5;
+  localparam logic [2:0] STATE_PENDING_FLUSHED = 3'd6;
   localparam logic [2:0] STATE_ERROR = 3'd7;
 
   // request opcodes
@@ -46,6 +48,7 @@ package llc_pkg;
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_FILL = 2'd1;
   localparam logic [1:0] KIND_PASS = 2'd2;
+  localparam logic [1:0] KIND_WRITE = 2'd3;
 
   // queued request, checked at the queue stage
   typedef struct packed {

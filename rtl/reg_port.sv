@@ -56,10 +56,10 @@ module reg_port (
   );
 
   // accept and respond
-  // The hold enable uses port_enabled, a registered copy of the reset, because
-  // reg_reset asserts asynchronously and could load only part of the fields. It also
-  // keeps the fields still for three reg_clk cycles after reg_reset cuts an access
-  // off, while the core needs at most six clk cycles to copy them.
+  // The hold enable uses port_enabled, a registered copy of the reset, because in
+  // test mode reg_reset is the pin itself and could load only part of the fields. It
+  // also keeps the fields still for at least six reg_clk cycles after reg_reset cuts
+  // an access off, while the core needs at most six clk cycles to copy them.
   assign accept = reg_req & port_enabled & ~request_level & ~reg_ack & ~done_seen;
   assign respond = request_level & done_seen;
 

@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer, asynchronous assert and synchronous release, then two plain flops
 
 module reset_sync (
   input  logic clk,
@@ -9,6 +9,8 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic delay1;
+  logic delay2;
 
   // release chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -21,7 +23,14 @@ module reset_sync (
     end
   end
 
+  // The synchronizer's output passes two more flops without a reset, so the domain's reset also asserts at a clock
+  // edge, two edges after the pin falls.
+  always_ff @(posedge clk) begin
+    delay1 <= stage2;
+    delay2 <= delay1;
+  end
+
   // In test mode the pin drives the reset directly, so scan controls it.
-  assign reset = test_mode ? ~rst_n : stage2;
+  assign reset = test_mode ? ~rst_n : delay2;
 
 endmodule

@@ -83,12 +83,19 @@ module tag_bank
   // compare stage, combinational
   logic [WAYS-1:0][ENTRY_BITS-1:0] read_entry;
   logic [WAYS-1:0][WAY_COUNT_BITS-1:0] read_counts;
+  logic [WAYS-1:0][STATE_BITS-1:0] read_state;
   logic [WAYS-1:0] way_failed;
   logic [WAYS-1:0] way_match;
+  logic [WAYS-1:0] way_fill_ready;
   logic [KEYS-1:0][WAYS-1:0] way_keys;
   logic [KEYS-1:0][WAYS-1:0] way_below;
   logic [KEYS-1:0] least_key;
   logic [WAYS-1:0] fill_way;
+  logic lookup_checked;
+  logic any_match;
+  logic any_failed;
+  logic [STATE_BITS-1:0] target_state_next;
+  logic fill_state_good;
 
   // compare registers
   logic compare_clk;
@@ -105,6 +112,11 @@ module tag_bank
   logic [STATE_BITS-1:0] compare_fill_state;
   logic [WAYS-1:0] compare_fill_way;
   logic [WAYS-1:0] compare_match;
+  logic compare_hit;
+  logic compare_miss;
+  logic compare_tag_error;
+  logic [STATE_BITS-1:0] compare_target_state;
+  logic compare_fill_apply;
   logic [KEYS-1:0][WAYS-1:0] compare_keys;
   logic [KEYS-1:0] compare_least;
   logic [WAYS-1:0][ENTRY_BITS-1:0] compare_entry;
@@ -122,21 +134,18 @@ module tag_bank
   logic [WAY_BITS-1:0] hit_way;
   logic [WAYS-1:0] target;
   logic has_target;
-  logic [STATE_BITS-1:0] target_state;
   logic [WAY_COUNT_BITS-1:0] target_counts;
-  logic target_empty;
   logic [TAG_BITS-1:0] fill_tag;
+  logic hit_pending;
+  logic hit_dirty;
+  logic flush_dirty;
   logic [STATE_BITS-1:0] victim_state;
   logic [TAG_BITS-1:0] victim_tag;
   logic [WAY_COUNT_BITS-1:0] victim_counts;
   logic [WAYS-1:0][STATE_BITS-1:0] stored_state;
   logic [WAYS-1:0][TAG_BITS-1:0] stored_tag;
-  logic [WAYS-1:0] empty_way;
   logic lookup;
-  logic allocating;
   logic miss;
-  logic hit_live;
-  logic hit_modified;
   logic zero_prediction;
   logic insert_due;
   logic insert_step;
@@ -331,6 +340,8 @@ module tag_bank
   end
 
   // per-way parity, match and key class
+  assign lookup_checked = ~lookup_is_fill & ~lookup_request.request_error;
+
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [STATE_BITS-1:0] way_state;
     logic [COUNT_BITS-1:0] average;
@@ -338,21 +349,31 @@ module tag_bank
     logic [COUNT_BITS-1:0] remaining;
     logic [COUNT_BITS:0] key;
     logic live;
+    logic pending;
+    logic present;
 
     assign way_state = read_entry[w][TAG_BITS +: STATE_BITS];
     assign average = read_counts[w][COUNT_BITS +: COUNT_BITS];
     assign current = read_counts[w][0 +: COUNT_BITS];
     assign remaining = (average > current) ? average - current : '0;
 
+    // parity and state classes
     assign way_failed[w] = (read_entry[w][ENTRY_BITS-1 -: 2] != entry_parity(read_entry[w][ENTRY_BITS-3:0])) |
-                           (way_state > STATE_FILL_PENDING);
-    assign way_match[w] = ~lookup_is_fill & ~lookup_request.request_error & ~way_failed[w] &
-                          (way_state != STATE_INVALID) & (read_entry[w][TAG_BITS-1:0] == lookup_request.tag);
-    assign live = ~way_failed[w] & (way_state != STATE_INVALID) & (way_state != STATE_FILL_PENDING);
+                           (way_state == STATE_ERROR);
+    assign live = ~way_failed[w] &
+                  ((way_state == STATE_SHARED) | (way_state == STATE_EXCLUSIVE) | (way_state == STATE_MODIFIED));
+    assign pending = ~way_failed[w] &
+                     ((way_state == STATE_FILL_PENDING) | (way_state == STATE_PENDING_MODIFIED) |
+                      (way_state == STATE_PENDING_FLUSHED));
+    assign present = live | (pending & (way_state != STATE_PENDING_FLUSHED));
+
+    assign read_state[w] = way_state;
+    assign way_match[w] = lookup_checked & present & (read_entry[w][TAG_BITS-1:0] == lookup_request.tag);
     assign key = {1'b0, remaining} + 1'b1;
 
     // key class and lower-key flags
-    assign way_keys[0][w] = way_failed[w] | (way_state == STATE_INVALID);
+    // Pending and parity-failed ways are in no class, so they are never victims.
+    assign way_keys[0][w] = ~way_failed[w] & (way_state == STATE_INVALID);
     assign way_below[0][w] = 1'b0;
     for (genvar k = 1; k < KEYS; k++) begin : g_key
       assign way_keys[k][w] = live & (key == (COUNT_BITS + 1)'(k));
@@ -360,6 +381,7 @@ module tag_bank
     end
 
     assign fill_way[w] = lookup_is_fill & (lookup_fill.way == WAY_BITS'(w));
+    assign way_fill_ready[w] = fill_way[w] & pending;
   end
 
   // least key of the set, one-hot
@@ -368,6 +390,21 @@ module tag_bank
       least_key[k] = |way_keys[k] & ~|way_below[k];
     end
   end
+
+  // Hit, miss, tag error and the state of the hit or fill way are resolved here and registered, which keeps their
+  // 16-way reductions out of the decide stage.
+  assign any_match = |way_match;
+  assign any_failed = |way_failed;
+
+  always_comb begin
+    target_state_next = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      target_state_next = target_state_next | (read_state[w] & {STATE_BITS{way_match[w] | fill_way[w]}});
+    end
+  end
+
+  assign fill_state_good = (lookup_fill.state == STATE_SHARED) | (lookup_fill.state == STATE_EXCLUSIVE) |
+                           (lookup_fill.state == STATE_MODIFIED);
 
   // compare registers
   clock_gate u_compare_gate (
@@ -390,12 +427,17 @@ module tag_bank
     compare_set <= lookup_set;
     compare_fill_state <= lookup_fill.state;
     compare_fill_way <= fill_way;
+    compare_fill_apply <= |way_fill_ready & fill_state_good;
     compare_match <= way_match;
+    compare_hit <= any_match;
+    compare_miss <= lookup_allocating & ~any_match & ~any_failed;
+    compare_tag_error <= lookup_checked & ~any_match & any_failed;
+    compare_target_state <= target_state_next;
     compare_keys <= way_keys;
     compare_least <= least_key;
     compare_entry <= read_entry;
     compare_counts <= read_counts;
-    compare_parity_error <= |way_failed;
+    compare_parity_error <= any_failed;
   end
 
   // predictor
@@ -434,24 +476,18 @@ module tag_bank
     assign stored_tag[w] = compare_entry[w][TAG_BITS-1:0];
   end
 
-  assign empty_way = compare_keys[0];
-
   // hit way or fill way
-  assign hit = |compare_match;
+  assign hit = compare_hit;
   assign target = compare_match | compare_fill_way;
   assign has_target = hit | compare_is_fill;
 
   always_comb begin
     hit_way = '0;
-    target_state = '0;
     target_counts = '0;
-    target_empty = 1'b0;
     fill_tag = '0;
     for (int w = 0; w < WAYS; w++) begin
       hit_way = hit_way | (WAY_BITS'(w) & {WAY_BITS{compare_match[w]}});
-      target_state = target_state | (stored_state[w] & {STATE_BITS{target[w]}});
       target_counts = target_counts | (compare_counts[w] & {WAY_COUNT_BITS{target[w]}});
-      target_empty = target_empty | (empty_way[w] & target[w]);
       fill_tag = fill_tag | (stored_tag[w] & {TAG_BITS{compare_fill_way[w]}});
     end
   end
@@ -469,11 +505,13 @@ module tag_bank
   end
 
   // outcome of the lookup
+  // A miss here is a READ or WRITEBACK miss in a set without parity-failed ways. A request that neither hits nor
+  // finds such a set gets the tag-error response and changes nothing.
   assign lookup = compare_read | compare_writeback | compare_flush;
-  assign allocating = compare_read | compare_writeback;
-  assign miss = allocating & ~hit;
-  assign hit_live = hit & (target_state != STATE_FILL_PENDING);
-  assign hit_modified = hit & (target_state == STATE_MODIFIED);
+  assign miss = compare_miss;
+  assign hit_pending = (compare_target_state == STATE_FILL_PENDING) | (compare_target_state == STATE_PENDING_MODIFIED);
+  assign hit_dirty = (compare_target_state == STATE_MODIFIED) | (compare_target_state == STATE_PENDING_MODIFIED);
+  assign flush_dirty = compare_flush & hit & hit_dirty;
 
   // zero prediction, bypass or forced insert
   assign zero_prediction = control.bypass_enable & (predicted_count == '0);
@@ -484,21 +522,23 @@ module tag_bank
   assign allocate = miss & ~no_candidate & ~bypass;
   assign pass = miss & (no_candidate | bypass);
 
-  // A victim of key 0 is invalid or parity-failed, so it reports no line and updates no prediction.
+  // A victim of key 0 is invalid, so it reports no line and updates no prediction.
   assign evict = allocate & ~compare_least[0];
 
-  assign fill_apply = compare_is_fill & (target_state == STATE_FILL_PENDING) & ~target_empty &
-                      ((compare_fill_state == STATE_SHARED) | (compare_fill_state == STATE_EXCLUSIVE) |
-                       (compare_fill_state == STATE_MODIFIED));
+  assign fill_apply = compare_fill_apply;
 
   // response and command fields
-  assign command = allocating | (compare_flush & hit_modified);
-  assign writeback = (compare_flush & hit_modified) | (evict & (victim_state == STATE_MODIFIED));
+  assign command = miss | ((compare_read | compare_writeback) & hit) | flush_dirty;
+  assign writeback = flush_dirty | (evict & (victim_state == STATE_MODIFIED));
 
   always_comb begin
-    if (pass | (compare_writeback & hit & ~hit_live)) begin
+    if (pass) begin
       kind = KIND_PASS;
-    end else if (allocate | (compare_writeback & hit_live)) begin
+    end else if (allocate) begin
+      kind = KIND_FILL;
+    end else if (compare_writeback & hit_pending) begin
+      kind = KIND_WRITE;
+    end else if (compare_writeback) begin
       kind = KIND_FILL;
     end else begin
       kind = KIND_READ;
@@ -516,10 +556,10 @@ module tag_bank
   end
 
   always_comb begin
-    if (compare_error) begin
+    if (compare_error | compare_tag_error) begin
       state = STATE_ERROR;
     end else if (hit) begin
-      state = target_state;
+      state = compare_target_state;
     end else if (evict) begin
       state = victim_state;
     end else begin
@@ -538,16 +578,25 @@ module tag_bank
   end
 
   // write-back entry and counts
-  assign tag_written = allocate | ((compare_writeback | compare_flush) & hit_live) | fill_apply;
-  assign count_written = allocate | (compare_read & hit) | (compare_writeback & hit_live);
+  assign tag_written = allocate | ((compare_writeback | compare_flush) & hit) | fill_apply;
+  assign count_written = allocate | ((compare_read | compare_writeback) & hit);
   assign upper_half = has_target ? |target[WAYS-1:WAYS_PER_TAG_MACRO] : victim_way[WAY_BITS-1];
   assign changed = has_target ? target : victim;
 
+  // A line under fill keeps its pending state until the fill done, which then applies what it recorded.
   always_comb begin
     if (compare_is_fill) begin
-      new_state = compare_fill_state;
+      if (compare_target_state == STATE_PENDING_MODIFIED) begin
+        new_state = STATE_MODIFIED;
+      end else if (compare_target_state == STATE_PENDING_FLUSHED) begin
+        new_state = STATE_INVALID;
+      end else begin
+        new_state = compare_fill_state;
+      end
     end else if (compare_flush) begin
-      new_state = STATE_INVALID;
+      new_state = hit_pending ? STATE_PENDING_FLUSHED : STATE_INVALID;
+    end else if (hit_pending) begin
+      new_state = STATE_PENDING_MODIFIED;
     end else begin
       new_state = STATE_FILL_PENDING;
     end
@@ -562,14 +611,14 @@ module tag_bank
                       {predicted_count, {COUNT_BITS{1'b0}}};
 
   // predictor update for an evicted or flushed line
-  assign update = evict | (compare_flush & hit_live);
+  assign update = evict | (compare_flush & hit);
 
   // events
   always_comb begin
     decided_events = '0;
     decided_events.lookup = lookup;
     decided_events.hit = lookup & hit;
-    decided_events.miss = lookup & ~hit;
+    decided_events.miss = lookup & ~hit & ~compare_tag_error;
     decided_events.bypass = bypass;
     decided_events.forced_insert = forced_insert;
     decided_events.pass_all_pending = miss & no_candidate;

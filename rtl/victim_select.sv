@@ -1,9 +1,9 @@
 // Victim choice among the ways of one set
 //
-// The compare stage sorts the ways into key classes (class 0 holds the invalid and parity-failed ways, class k the
-// valid ways that expect k - 1 more hits) and registers which class is the lowest one with a member, so the minimum
-// over the sixteen keys is already known here. The ways of that class are tied, and the first of them at or after the
-// start position wins, counting upward and wrapping past way 15.
+// The compare stage sorts the ways into key classes (class 0 holds the invalid ways, class k the valid ways that
+// expect k - 1 more hits, and pending or parity-failed ways are in none) and registers which class is the lowest one
+// with a member, so the minimum over the sixteen keys is already known here. The ways of that class are tied, and
+// the first of them at or after the start position wins, counting upward and wrapping past way 15.
 
 module victim_select
   import llc_pkg::*;

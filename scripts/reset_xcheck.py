@@ -87,16 +87,25 @@ module reset_xcheck_tb;
   always #{clk_half} clk = ~clk;
   always #{reg_clk_half} reg_clk = ~reg_clk;
 
-  // checks start once each domain has seen a clock edge in reset
+  // Checks start once each domain has taken its reset, at the third clock edge with the pin low. The two flops
+  // behind each reset synchronizer have no reset of their own, so the internal reset is unknown before that.
   logic core_armed = 1'b0;
   logic reg_armed = 1'b0;
+  integer core_reset_edges = 0;
+  integer reg_reset_edges = 0;
   integer core_cycles = 0;
   integer reg_cycles = 0;
   integer unknown = 0;
   integer credits = 0;
 
-  always @(posedge clk) if (!rst_n) core_armed <= 1'b1;
-  always @(posedge reg_clk) if (!reg_rst_n) reg_armed <= 1'b1;
+  always @(posedge clk) if (!rst_n) begin
+    core_reset_edges = core_reset_edges + 1;
+    if (core_reset_edges >= 3) core_armed <= 1'b1;
+  end
+  always @(posedge reg_clk) if (!reg_rst_n) begin
+    reg_reset_edges = reg_reset_edges + 1;
+    if (reg_reset_edges >= 3) reg_armed <= 1'b1;
+  end
 
   always @(negedge clk) begin
     if (core_armed) begin
