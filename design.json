@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=predictor",
       "+test=victim",
-      "+test=registers"
+      "+test=registers",
+      "+test=pending"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,17 +6,20 @@ package llc_ref_pkg;
   localparam logic [2:0] STATE_SHARED       = 3'd1;
   localparam logic [2:0] STATE_EXCLUSIVE    = 3'd2;
   localparam logic [2:0] STATE_MODIFIED     = 3'd3;
-  localparam logic [2:0] STATE_FILL_PENDING = 3'd4;
-  localparam logic [2:0] STATE_ERROR        = 3'd7;
+  localparam logic [2:0] STATE_FILL_PENDING     = 3'd4;
+  localparam logic [2:0] STATE_PENDING_MODIFIED = 3'd5;
+  localparam logic [2:0] STATE_PENDING_FLUSHED  = 3'd6;
+  localparam logic [2:0] STATE_ERROR            = 3'd7;
 
   // opcodes and command kinds
   localparam logic [3:0] OPCODE_READ      = 4'h1;
   localparam logic [3:0] OPCODE_WRITEBACK = 4'h2;
   localparam logic [3:0] OPCODE_FLUSH     = 4'h3;
 
-  localparam logic [1:0] KIND_READ = 2'd0;
-  localparam logic [1:0] KIND_FILL = 2'd1;
-  localparam logic [1:0] KIND_PASS = 2'd2;
+  localparam logic [1:0] KIND_READ  = 2'd0;
+  localparam logic [1:0] KIND_FILL  = 2'd1;
+  localparam logic [1:0] KIND_PASS  = 2'd2;
+  localparam logic [1:0] KIND_WRITE = 2'd3;
 
   // register map
   localparam logic [15:0] ADDR_ID            = 16'h0000;
@@ -85,7 +88,8 @@ package llc_ref_pkg;
     OUTCOME_FORCED_INSERT,
     OUTCOME_BYPASS,
     OUTCOME_ALL_PENDING,
-    OUTCOME_FLUSH_MISS
+    OUTCOME_FLUSH_MISS,
+    OUTCOME_TAG_ERROR
   } outcome_e;
 
   // request field helpers
@@ -127,7 +131,12 @@ package llc_ref_pkg;
       return 1;
     if (^{entry[29:14], entry[31]})
       return 1;
-    return entry[29:27] inside {3'd5, 3'd6, 3'd7};
+    return entry[29:27] == STATE_ERROR;
+  endfunction
+
+  // a fill done is still owed for the way
+  function automatic bit state_pending(logic [2:0] state);
+    return state inside {STATE_FILL_PENDING, STATE_PENDING_MODIFIED, STATE_PENDING_FLUSHED};
   endfunction
 
   // predictor folding
@@ -339,7 +348,8 @@ package llc_ref_pkg;
         failed[w] = entry_failed(set_now.entry[w]);
         any_failed |= failed[w];
         if (hit_way < 0 && !failed[w] && set_now.entry[w][26:0] == tag &&
-            set_now.entry[w][29:27] inside {STATE_SHARED, STATE_EXCLUSIVE, STATE_MODIFIED, STATE_FILL_PENDING}) begin
+            set_now.entry[w][29:27] inside {STATE_SHARED, STATE_EXCLUSIVE, STATE_MODIFIED, STATE_FILL_PENDING,
+                                            STATE_PENDING_MODIFIED}) begin
           hit_way = w;
           hit_state = set_now.entry[w][29:27];
         end
@@ -360,27 +370,35 @@ package llc_ref_pkg;
             result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_READ, src: r.src, writeback: 1'b0};
           end
           OPCODE_WRITEBACK: begin
-            if (hit_state == STATE_FILL_PENDING) begin
-              result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_PASS, src: r.src, writeback: 1'b0};
+            if (set_now.cur[hit_way] != 3'd7)
+              result.next_set.cur[hit_way] = set_now.cur[hit_way] + 3'd1;
+            if (state_pending(hit_state)) begin
+              // the data waits behind the outstanding fill
+              result.next_set.entry[hit_way] = encode_entry(tag, STATE_PENDING_MODIFIED, inject());
+              result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_WRITE, src: r.src, writeback: 1'b0};
             end else begin
               result.next_set.entry[hit_way] = encode_entry(tag, STATE_FILL_PENDING, inject());
-              if (set_now.cur[hit_way] != 3'd7)
-                result.next_set.cur[hit_way] = set_now.cur[hit_way] + 3'd1;
               result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_FILL, src: r.src, writeback: 1'b0};
             end
           end
           default: begin
-            if (hit_state != STATE_FILL_PENDING) begin
-              result.next_set.entry[hit_way] = encode_entry(tag, STATE_INVALID, inject());
-              result.update = 1;
-              result.update_tag = tag;
-              result.update_average = set_now.avg[hit_way];
-              result.update_current = set_now.cur[hit_way];
-              if (hit_state == STATE_MODIFIED)
-                result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_READ, src: r.src, writeback: 1'b1};
-            end
+            result.update = 1;
+            result.update_tag = tag;
+            result.update_average = set_now.avg[hit_way];
+            result.update_current = set_now.cur[hit_way];
+            result.next_set.entry[hit_way] = encode_entry(tag, state_pending(hit_state) ? STATE_PENDING_FLUSHED : STATE_INVALID,
+                                                          inject());
+            if (hit_state inside {STATE_MODIFIED, STATE_PENDING_MODIFIED})
+              result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_READ, src: r.src, writeback: 1'b1};
           end
         endcase
+        return result;
+      end
+
+      // no good way matches in a set with a parity-failed way: refused, nothing changes
+      if (any_failed) begin
+        result.outcome = OUTCOME_TAG_ERROR;
+        result.response = '{txn: r.txn, hit: 1'b0, bypass: 1'b0, way: 4'd0, state: STATE_ERROR, tag: 27'd0};
         return result;
       end
 
@@ -400,9 +418,9 @@ package llc_ref_pkg;
       for (int i = 0; i < 16; i++) begin
         int w;
         w = (start + i) % 16;
-        if (failed[w] || set_now.entry[w][29:27] == STATE_INVALID)
+        if (set_now.entry[w][29:27] == STATE_INVALID)
           key = 0;
-        else if (set_now.entry[w][29:27] == STATE_FILL_PENDING)
+        else if (state_pending(set_now.entry[w][29:27]))
           continue;
         else
           key = 1 + ((set_now.avg[w] > set_now.cur[w]) ? int'(set_now.avg[w]) - int'(set_now.cur[w]) : 0);
@@ -440,7 +458,7 @@ package llc_ref_pkg;
       // allocation
       result.outcome = forced ? OUTCOME_FORCED_INSERT : OUTCOME_ALLOCATE;
       result.events[CNT_FORCED_INSERTS] = forced;
-      victim_state = failed[victim] ? STATE_INVALID : set_now.entry[victim][29:27];
+      victim_state = set_now.entry[victim][29:27];
       result.response = '{txn: r.txn, hit: 1'b0, bypass: 1'b0, way: 4'(victim), state: victim_state,
                           tag: (victim_state == STATE_INVALID) ? 27'd0 : set_now.entry[victim][26:0]};
       result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(victim), kind: KIND_FILL, src: r.src,
@@ -488,12 +506,18 @@ package llc_ref_pkg;
     // fill done against a copy of its set; returns 1 when applied
     function bit fill_evaluate(ref set_t set_now, input logic [3:0] way, input logic [2:0] state);
       logic [31:0] entry;
+      logic [2:0]  next;
       entry = set_now.entry[way];
-      if (entry_failed(entry) || entry[29:27] != STATE_FILL_PENDING)
+      if (entry_failed(entry) || !state_pending(entry[29:27]))
         return 0;
       if (!(state inside {STATE_SHARED, STATE_EXCLUSIVE, STATE_MODIFIED}))
         return 0;
-      set_now.entry[way] = encode_entry(entry[26:0], state, inject());
+      case (entry[29:27])
+        STATE_PENDING_MODIFIED: next = STATE_MODIFIED;
+        STATE_PENDING_FLUSHED:  next = STATE_INVALID;
+        default:                next = state;
+      endcase
+      set_now.entry[way] = encode_entry(entry[26:0], next, inject());
       return 1;
     endfunction
 

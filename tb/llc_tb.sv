@@ -215,11 +215,14 @@ module llc_tb;
     outcome_e        outcome_of [int] /*verilator public*/;
     response_t       response_of [int] /*verilator public*/;
     logic [2:0]      predicted_of [int] /*verilator public*/;
+    command_t        command_of [int] /*verilator public*/;
 
     // core reset and credits
     typedef enum int {BURST_NONE, BURST_WAIT, BURST_COUNT, BURST_DONE} burst_e;
     bit          core_in_reset /*verilator public*/ = 1;
     int          reset_edge /*verilator public*/ = 2;
+    int          reset_acts /*verilator public*/ = 2;
+    logic [3:0]  reset_credit_edges /*verilator public*/ = '0;
     int          release_edge /*verilator public*/ = 0;
     burst_e      burst_state /*verilator public*/ = BURST_NONE;
     int          burst_length /*verilator public*/ = 0;
@@ -265,11 +268,15 @@ module llc_tb;
     int          last_latency /*verilator public*/ = 0;
     int          responses_total /*verilator public*/ = 0;
     int          commands_total /*verilator public*/ = 0;
-    int          outcome_count [7] /*verilator public*/;
+    int          outcome_count [8] /*verilator public*/;
 
     // background traffic while the test thread waits on reg_clk
     bit          background_hits /*verilator public*/ = 0;
+    bit          background_dense /*verilator public*/ = 0;
+    int          background_next /*verilator public*/ = 0;
     logic [35:0] background_lines [$] /*verilator public*/;
+    bit          launch_logging /*verilator public*/ = 0;
+    int          launch_log [$] /*verilator public*/;
 
     function automatic int total_pending();
       return pending[0].size() + pending[1].size();
@@ -506,6 +513,7 @@ module llc_tb;
       outcome_of[int'(p.request.txn)] = lookups[chosen].outcome;
       response_of[int'(p.request.txn)] = seen;
       predicted_of[int'(p.request.txn)] = lookups[chosen].predicted;
+      command_of[int'(p.request.txn)] = lookups[chosen].command;
       outcome_count[int'(lookups[chosen].outcome)]++;
     endfunction
 
@@ -536,6 +544,8 @@ module llc_tb;
       if (last_latency < latency_min)
         latency_min = last_latency;
       responses_total++;
+      if (launch_logging)
+        launch_log.push_back(launch);
       if (launch > window_start && launch <= window_end)
         window_responses++;
       if (verbose)
@@ -661,9 +671,15 @@ module llc_tb;
 
     function automatic void background_drive();
       request_t r;
-      if (credits <= 0 || background_lines.size() == 0 || !chance(60))
+      if (credits <= 0 || background_lines.size() == 0 || !(background_dense || chance(60)))
         return;
-      r = make_request(OPCODE_READ, background_lines[random_below(background_lines.size())], allocate_txn(), 8'h5A);
+      // dense traffic takes the lines in turn, which alternate banks, for one lookup a cycle
+      if (background_dense) begin
+        r = make_request(OPCODE_READ, background_lines[background_next % background_lines.size()], allocate_txn(), 8'h5B);
+        background_next++;
+      end else begin
+        r = make_request(OPCODE_READ, background_lines[random_below(background_lines.size())], allocate_txn(), 8'h5A);
+      end
       drive_request(r);
     endfunction
 
@@ -678,14 +694,17 @@ module llc_tb;
         seen = '{txn: resp_txn, hit: resp_hit, bypass: resp_bypass, way: resp_way, state: resp_state, tag: resp_tag};
 
         if (core_in_reset) begin
+          // The core runs on until its flops take the reset, at edge 1 + reset_acts of rst_n.
           resp_ready = 1'b1;
-          if (cycle > reset_edge) begin
+          if (req_credit && cycle - reset_edge < 4)
+            reset_credit_edges[cycle - reset_edge] = 1'b1;
+          if (cycle >= reset_edge + reset_acts) begin
             if (resp_valid)
-              fail("resp_valid high during rst_n");
+              fail($sformatf("resp_valid high at edge %0d of rst_n", cycle - reset_edge + 1));
             if (cmd_valid)
-              fail("cmd_valid high during rst_n");
+              fail($sformatf("cmd_valid high at edge %0d of rst_n", cycle - reset_edge + 1));
             if (req_credit)
-              fail("req_credit high during rst_n");
+              fail($sformatf("req_credit high at edge %0d of rst_n", cycle - reset_edge + 1));
           end
         end else begin
           // credits
@@ -736,7 +755,9 @@ module llc_tb;
     endtask
 
     // register master
-    typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_RELEASE, REG_IN_RESET, REG_FOLLOW_ACK, REG_FOLLOW_RELEASE} reg_phase_e;
+    // reg_rst_n resets the master too: it drops its access and holds reg_req low until the release, and then
+    // raises the follow access in the first reg_clk cycle after it.
+    typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_HOLD, REG_WAIT_RELEASE, REG_IN_RESET, REG_FOLLOW_ACK, REG_FOLLOW_RELEASE} reg_phase_e;
     reg_phase_e  reg_phase /*verilator public*/ = REG_IDLE;
     bit          reg_go /*verilator public*/ = 0;
     bit          reg_done /*verilator public*/ = 0;
@@ -744,27 +765,50 @@ module llc_tb;
     logic [15:0] reg_cmd_addr /*verilator public*/ = '0;
     logic [31:0] reg_cmd_wdata /*verilator public*/ = '0;
     int          reg_cmd_reset_at /*verilator public*/ = -1;
+    bit          reg_cmd_reset_early /*verilator public*/ = 0;
+    int          reg_release_delay /*verilator public*/ = 0;
+    int          reg_hold_left /*verilator public*/ = 0;
+    int          reg_raise_cycle /*verilator public*/ = 0;
+    bit          reg_follow_write /*verilator public*/ = 0;
     logic [15:0] reg_follow_addr /*verilator public*/ = '0;
+    logic [31:0] reg_follow_wdata /*verilator public*/ = 32'hDEAD_BEEF;
     int          reg_edges /*verilator public*/ = 0;
     int          reg_ack_edge /*verilator public*/ = -1;
     int          reg_access_edges /*verilator public*/ = 0;
+    int          reg_follow_edges /*verilator public*/ = 0;
     bit          reg_reset_applied /*verilator public*/ = 0;
-    int          reg_reset_hold /*verilator public*/ = 0;
+    int          reg_reset_edges /*verilator public*/ = 0;
+    realtime     reg_reset_time /*verilator public*/ = 0.0;
+    bit          reg_ack_in_reset /*verilator public*/ = 0;
+    logic [31:0] reg_rdata_at_reset /*verilator public*/ = '0;
+    int          reg_rdata_cleared /*verilator public*/ = -1;
+    int          reg_rdata_cleared_first /*verilator public*/ = 99;
+    int          reg_rdata_cleared_last /*verilator public*/ = -1;
     logic [31:0] reg_result /*verilator public*/ = '0;
     int          reg_quiet /*verilator public*/ = 0;
     bit          reg_reset_low /*verilator public*/ = 1;
-    bit          reg_cmd_hold /*verilator public*/ = 0;
-    bit          reg_holding /*verilator public*/ = 0;
 
-    function automatic void reg_start_reset();
-      reg_holding = reg_cmd_hold && reg_phase == REG_WAIT_ACK;
-      reg_rst_n = 1'b0;
+    // With early set, reg_rst_n falls 50 ps before the reg_clk edge that ends this cycle, and the master's own
+    // reset drops reg_req 50 ps after that edge, so the port sees the request at an edge with reg_rst_n low.
+    task automatic reg_start_reset(bit early);
+      if (early) begin
+        #(reg_period_ns / 2.0 - 0.05);
+        reg_rst_n = 1'b0;
+        reg_reset_time = $realtime;
+        #(0.1);
+      end else begin
+        reg_rst_n = 1'b0;
+        reg_reset_time = $realtime;
+      end
+      reg_req = 1'b0;
       reg_reset_low = 1;
-      reg_req = reg_holding;
       reg_reset_applied = 1;
-      reg_reset_hold = 0;
+      reg_reset_edges = 0;
+      reg_ack_in_reset = 0;
+      reg_rdata_at_reset = reg_rdata;
+      reg_rdata_cleared = -1;
       reg_phase = REG_IN_RESET;
-    endfunction
+    endtask
 
     task automatic register_loop();
       forever begin
@@ -777,31 +821,39 @@ module llc_tb;
               fail("reg_ack with no access in progress");
             if (reg_go) begin
               reg_go = 0;
-              reg_req = 1'b1;
               reg_write = reg_cmd_write;
               reg_addr = reg_cmd_addr;
               reg_wdata = reg_cmd_wdata;
               reg_edges = 0;
               reg_ack_edge = -1;
               reg_reset_applied = 0;
-              if (reg_cmd_reset_at == 0)
-                reg_start_reset();
-              else
+              if (reg_cmd_reset_at == 0) begin
+                reg_req = reg_cmd_reset_early;
+                reg_start_reset(reg_cmd_reset_early);
+              end else begin
+                reg_req = 1'b1;
+                reg_raise_cycle = cycle;
                 reg_phase = REG_WAIT_ACK;
+              end
             end
           end
           REG_WAIT_ACK, REG_WAIT_RELEASE: begin
             reg_edges++;
             if (reg_cmd_reset_at > 0 && reg_edges == reg_cmd_reset_at) begin
-              reg_start_reset();
+              reg_start_reset(0);
             end else if (reg_phase == REG_WAIT_ACK) begin
               if (reg_ack) begin
                 reg_result = reg_rdata;
                 reg_ack_edge = reg_edges;
                 if (reg_cmd_write && reg_rdata != 0)
                   fail($sformatf("reg_rdata %08h with the acknowledge of a write", reg_rdata));
-                reg_req = 1'b0;
-                reg_phase = REG_WAIT_RELEASE;
+                if (reg_release_delay > 0) begin
+                  reg_hold_left = reg_release_delay;
+                  reg_phase = REG_HOLD;
+                end else begin
+                  reg_req = 1'b0;
+                  reg_phase = REG_WAIT_RELEASE;
+                end
               end
             end else if (!reg_ack) begin
               reg_access_edges = reg_edges;
@@ -811,28 +863,56 @@ module llc_tb;
               end
             end
           end
+          REG_HOLD: begin
+            // a slow master: the acknowledge and its data must stay while reg_req stays high
+            if (!reg_ack || reg_rdata !== reg_result)
+              fail($sformatf("reg_ack %0d, reg_rdata %08h with reg_req still high after the acknowledge of %08h",
+                             reg_ack, reg_rdata, reg_result));
+            reg_hold_left--;
+            if (reg_hold_left == 0) begin
+              reg_req = 1'b0;
+              reg_phase = REG_WAIT_RELEASE;
+            end
+          end
           REG_IN_RESET: begin
-            if (reg_reset_hold > 0 && reg_ack)
-              fail("reg_ack high during reg_rst_n");
-            if (reg_reset_hold > 0 && reg_rdata != 0)
-              fail($sformatf("reg_rdata %08h during reg_rst_n", reg_rdata));
-            reg_reset_hold++;
-            if (reg_reset_hold == 3) begin
-              // new access in the first reg_clk cycle after the reset, or the held one again
+            // The port's flops take the reset at the third reg_clk edge after reg_rst_n falls. Before that an
+            // access in flight may still be acknowledged.
+            reg_reset_edges++;
+            if (reg_reset_edges >= 3) begin
+              if (reg_ack)
+                fail($sformatf("reg_ack high at reg_clk edge %0d of reg_rst_n", reg_reset_edges));
+              if (reg_rdata != 0)
+                fail($sformatf("reg_rdata %08h at reg_clk edge %0d of reg_rst_n", reg_rdata, reg_reset_edges));
+            end else if (reg_ack) begin
+              reg_ack_in_reset = 1;
+            end
+            // when no acknowledge came in between, the edge at which the port's reset cleared reg_rdata
+            if (reg_rdata_at_reset != 0 && !reg_ack_in_reset && reg_rdata == 0 && reg_rdata_cleared < 0) begin
+              reg_rdata_cleared = reg_reset_edges;
+              if (reg_rdata_cleared < reg_rdata_cleared_first)
+                reg_rdata_cleared_first = reg_rdata_cleared;
+              if (reg_rdata_cleared > reg_rdata_cleared_last)
+                reg_rdata_cleared_last = reg_rdata_cleared;
+            end
+
+            // minimum width, three reg_clk cycles
+            if ($realtime - reg_reset_time > 3.0 * reg_period_ns - 0.01) begin
               reg_rst_n = 1'b1;
               reg_reset_low = 0;
               reg_req = 1'b1;
-              if (!reg_holding) begin
-                reg_write = 1'b0;
-                reg_addr = reg_follow_addr;
-                reg_wdata = 32'hDEAD_BEEF;
-              end
+              reg_write = reg_follow_write;
+              reg_addr = reg_follow_addr;
+              reg_wdata = reg_follow_wdata;
+              reg_follow_edges = 0;
               reg_phase = REG_FOLLOW_ACK;
             end
           end
           REG_FOLLOW_ACK: begin
+            reg_follow_edges++;
             if (reg_ack) begin
               reg_result = reg_rdata;
+              if (reg_follow_write && reg_rdata != 0)
+                fail($sformatf("reg_rdata %08h with the acknowledge of a write", reg_rdata));
               reg_req = 1'b0;
               reg_phase = REG_FOLLOW_RELEASE;
             end
@@ -852,6 +932,28 @@ module llc_tb;
         fail($sformatf("bench error: no result for transaction %03h (%s)", txn, what));
       if (outcome_of[int'(txn)] != expected)
         fail($sformatf("%s: transaction %03h had outcome %s, expected %s", what, txn, outcome_of[int'(txn)].name(), expected.name()));
+    endfunction
+
+    // directed expectations, written from the rules rather than taken from the model; way -1 is any way
+    function automatic void expect_response(logic [11:0] txn, string what, logic hit, logic bypass, logic [2:0] state, int way);
+      response_t seen;
+      if (!response_of.exists(int'(txn)))
+        fail($sformatf("bench error: no response for transaction %03h (%s)", txn, what));
+      seen = response_of[int'(txn)];
+      if (seen.hit !== hit || seen.bypass !== bypass || seen.state !== state || (way >= 0 && seen.way !== 4'(way)) ||
+          (state == STATE_ERROR && (seen.way !== 4'd0 || seen.tag !== 27'd0)))
+        fail($sformatf("%s: response %s, expected hit=%0d bypass=%0d state=%0d way=%0d", what, response_text(seen),
+                       hit, bypass, state, way));
+    endfunction
+
+    function automatic void expect_command(logic [11:0] txn, string what, bit valid, logic [1:0] kind, int way, logic writeback);
+      command_t seen;
+      if (!command_of.exists(int'(txn)))
+        fail($sformatf("bench error: no result for transaction %03h (%s)", txn, what));
+      seen = command_of[int'(txn)];
+      if (seen.valid != valid || (valid && (seen.kind !== kind || seen.writeback !== writeback || (way >= 0 && seen.way !== 4'(way)))))
+        fail($sformatf("%s: command %s, expected %s", what, command_text(seen),
+                       valid ? $sformatf("kind=%0d way=%0d writeback=%0d", kind, way, writeback) : "none"));
     endfunction
 
     // tags and regions
@@ -1037,6 +1139,8 @@ module llc_tb;
       fill_valid = 1'b0;
       core_in_reset = 1;
       reset_edge = cycle + 1;
+      reset_acts = scan_mode ? 0 : 2;
+      reset_credit_edges = '0;
       burst_state = BURST_NONE;
       sweep_seen = 0;
       clear_bench_state();
@@ -1253,10 +1357,10 @@ module llc_tb;
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE power_from_ns %0d", power_from_ns);
       $display("FIGURE power_to_ns %0d", power_to_ns);
-      $display("outcomes: hit %0d, allocate %0d, forced %0d, bypass %0d, all pending %0d, flush miss %0d, error %0d",
+      $display("outcomes: hit %0d, allocate %0d, forced %0d, bypass %0d, all pending %0d, flush miss %0d, error %0d, tag error %0d",
                outcome_count[OUTCOME_HIT], outcome_count[OUTCOME_ALLOCATE], outcome_count[OUTCOME_FORCED_INSERT],
                outcome_count[OUTCOME_BYPASS], outcome_count[OUTCOME_ALL_PENDING], outcome_count[OUTCOME_FLUSH_MISS],
-               outcome_count[OUTCOME_ERROR]);
+               outcome_count[OUTCOME_ERROR], outcome_count[OUTCOME_TAG_ERROR]);
 
       if (lookups_interleaved < 999)
         fail($sformatf("interleaved throughput %0d lookups per 1000 cycles, expected 1000", lookups_interleaved));
@@ -1566,14 +1670,53 @@ module llc_tb;
       finish_with_counters();
     endtask
 
+    // Reset timing at the ports. A reset in the initial credit burst must let the burst run through edges 1 and 2
+    // of rst_n and stop it at edge 3. In capture mode the pin drives the reset directly, so the first credit after
+    // a functional reset must come four edges later than after a capture-mode one.
+    task automatic core_reset_timing();
+      string problems;
+      int    functional_delay;
+      int    capture_delay;
+
+      problems = "";
+      core_reset(8);
+      wait_sweep();
+      wait_cycles(4);
+      core_reset_assert();
+      wait_cycles(8);
+      if (reset_credit_edges != 4'b0011)
+        problems = {problems, $sformatf("; credit pulses at edges 4 to 1 of rst_n %b in the credit burst, expected 0011", reset_credit_edges)};
+      core_reset_release();
+      wait_credits();
+      functional_delay = credit_delay;
+
+      scan_mode = 1'b1;
+      credit_delay = 0;
+      core_reset(8);
+      wait_credits();
+      capture_delay = credit_delay;
+      core_reset_assert();
+      scan_mode = 1'b0;
+      wait_cycles(8);
+      core_reset_release();
+      credit_delay = functional_delay;
+      wait_credits();
+      $display("first credit %0d cycles after rst_n rises, %0d in capture mode", functional_delay, capture_delay);
+      if (functional_delay - capture_delay != 4)
+        problems = {problems, $sformatf("; internal reset ends %0d edges after rst_n rises, expected 4", functional_delay - capture_delay)};
+      if (problems != "")
+        fail({"core reset timing", problems});
+    endtask
+
     // rst_n in mid-traffic
     task automatic test_core_reset();
       logic [11:0] txn;
       logic [31:0] value;
       int          saved_depth;
 
-      cycle_limit = 9000;
+      cycle_limit = 10000;
       power_on();
+      core_reset_timing();
       make_tag_pool(24);
       gen_set_base = 6;
       gen_sets = 4;
@@ -1730,15 +1873,18 @@ module llc_tb;
       finish_with_counters();
     endtask
 
-    // reg_rst_n at every reg_clk cycle of an access, core traffic running
+    // reg_rst_n at a given reg_clk cycle of an access, then the follow access in the first cycle after the release
     task automatic reg_access_with_reset(bit write, logic [15:0] address, logic [31:0] data, int reset_at,
-                                         logic [15:0] follow, output logic [31:0] result, output int ack_edge);
+                                         bit follow_write, logic [15:0] follow, logic [31:0] follow_data,
+                                         output logic [31:0] result, output int ack_edge);
       int waited;
       reg_cmd_write = write;
       reg_cmd_addr = address;
       reg_cmd_wdata = data;
       reg_cmd_reset_at = reset_at;
+      reg_follow_write = follow_write;
       reg_follow_addr = follow;
+      reg_follow_wdata = follow_data;
       reg_done = 0;
       reg_go = 1;
       waited = 0;
@@ -1755,7 +1901,6 @@ module llc_tb;
     endtask
 
     task automatic test_reg_reset();
-      int          held;
       logic [11:0] txn;
       logic [31:0] value;
       int          ack_edge;
@@ -1763,8 +1908,13 @@ module llc_tb;
       int          read_edges;
       logic [2:0]  old_count;
       logic [2:0]  new_count;
+      int          performed [8];
+      int          acknowledged [8];
+      int          acknowledged_in_reset [8];
+      int          follow_min;
+      int          follow_max;
 
-      cycle_limit = 12000;
+      cycle_limit = 20000;
       power_on();
       make_tag_pool(16);
 
@@ -1783,13 +1933,22 @@ module llc_tb;
       reg_check(ADDR_CTRL);
       read_edges = reg_access_edges;
       $display("register access: write %0d reg_clk cycles, read %0d", write_edges, read_edges);
+      if (write_edges > 7 || read_edges > 7)
+        fail("bench error: register access longer than the outcome table allows for");
 
+      foreach (performed[k]) begin
+        performed[k] = 0;
+        acknowledged[k] = 0;
+        acknowledged_in_reset[k] = 0;
+      end
+      follow_min = 1000;
+      follow_max = 0;
       for (int pass = 0; pass < 3; pass++) begin
-        // writes
+        // writes, with a read of the register as the follow access
         for (int k = 0; k <= write_edges; k++) begin
           old_count = model.default_count;
           new_count = old_count % 7 + 1;
-          reg_access_with_reset(1, ADDR_DEFAULT_COUNT, {29'd0, new_count}, k, ADDR_DEFAULT_COUNT, value, ack_edge);
+          reg_access_with_reset(1, ADDR_DEFAULT_COUNT, {29'd0, new_count}, k, 0, ADDR_DEFAULT_COUNT, 0, value, ack_edge);
           if (value != {29'd0, old_count} && value != {29'd0, new_count})
             fail($sformatf("reg_rst_n at cycle %0d of a write: DEFAULT_COUNT reads %08h, neither %0d nor %0d",
                            k, value, old_count, new_count));
@@ -1797,48 +1956,122 @@ module llc_tb;
             fail("reg_rst_n with the request: the write landed");
           if (ack_edge >= 0 && value != {29'd0, new_count})
             fail($sformatf("reg_rst_n at cycle %0d, after the acknowledge: the write was lost", k));
+          performed[k] += (value == {29'd0, new_count});
+          acknowledged[k] += (ack_edge >= 0);
+          acknowledged_in_reset[k] += reg_ack_in_reset;
+          if (reg_follow_edges < follow_min)
+            follow_min = reg_follow_edges;
+          if (reg_follow_edges > follow_max)
+            follow_max = reg_follow_edges;
           model.default_count = value[2:0];
           wait_cycles(random_below(5));
         end
 
         // reads
         for (int k = 0; k <= read_edges; k++) begin
-          reg_access_with_reset(0, ADDR_ID, 0, k, ADDR_CTRL, value, ack_edge);
+          reg_access_with_reset(0, ADDR_ID, 0, k, 0, ADDR_CTRL, 0, value, ack_edge);
           if (value != model.reg_read(ADDR_CTRL))
             fail($sformatf("reg_rst_n at cycle %0d of a read: the next read returned %08h", k, value));
           wait_cycles(random_below(5));
         end
       end
 
-      // a master that holds reg_req through the reset has its access performed again and acknowledged
-      reg_cmd_hold = 1;
-      held = 0;
-      for (int k = 1; k < write_edges; k++) begin
-        new_count = model.default_count % 7 + 1;
-        reg_access_with_reset(1, ADDR_DEFAULT_COUNT, {29'd0, new_count}, k, ADDR_DEFAULT_COUNT, value, ack_edge);
-        if (ack_edge < 0 && reg_holding) begin
-          held++;
-          model.default_count = new_count;
-          reg_check(ADDR_DEFAULT_COUNT);
-        end else begin
+      // measured outcome of a write cut off by reg_rst_n, three tries at each cycle
+      for (int k = 0; k <= write_edges; k++)
+        $display("reg_rst_n at cycle %0d of a write: performed %0d of 3, acknowledged before the reset %0d, acknowledged with reg_rst_n low %0d",
+                 k, performed[k], acknowledged[k], acknowledged_in_reset[k]);
+      $display("read in the first cycle after reg_rst_n rises acknowledged after %0d to %0d reg_clk cycles", follow_min, follow_max);
+
+      // The master drops an access that reg_rst_n cuts off and raises a new write in the first cycle after the
+      // release. That write must be acknowledged, and a read right after it must return its value, so the access
+      // that was cut off was not performed after it. A last write and read show the same for the new write.
+      for (int pass = 0; pass < 2; pass++)
+        for (int k = 1; k <= write_edges + 1; k++) begin
+          logic [2:0] cut;
+          logic [2:0] follow;
+          logic [2:0] last;
+          cut = model.default_count % 7 + 1;
+          follow = cut % 7 + 1;
+          last = follow % 7 + 1;
+          reg_access_with_reset(1, ADDR_DEFAULT_COUNT, {29'd0, cut}, k, 1, ADDR_DEFAULT_COUNT, {29'd0, follow},
+                                value, ack_edge);
           reg_access(0, ADDR_DEFAULT_COUNT, 0, value);
-          if (value != {29'd0, new_count} && value != {29'd0, model.default_count})
-            fail($sformatf("DEFAULT_COUNT reads %08h after a write held through reg_rst_n", value));
-          model.default_count = value[2:0];
+          if (value != {29'd0, follow})
+            fail($sformatf("reg_rst_n at cycle %0d of a write of %0d: the next write, of %0d, was acknowledged but DEFAULT_COUNT reads %08h",
+                           k, cut, follow, value));
+          reg_set(ADDR_DEFAULT_COUNT, {29'd0, last});
+          reg_check(ADDR_DEFAULT_COUNT);
+          reg_access_with_reset(0, ADDR_ID, 0, k, 0, ADDR_CTRL, 0, value, ack_edge);
+          if (value != model.reg_read(ADDR_CTRL))
+            fail($sformatf("reg_rst_n at cycle %0d of a read of ID: the next read, of CTRL, returned %08h", k, value));
+          wait_cycles(random_below(7));
         end
-        reg_access_with_reset(0, ADDR_ID, 0, k, ADDR_CTRL, value, ack_edge);
-        if (reg_holding && value != ID_VALUE)
-          fail($sformatf("read of ID held through reg_rst_n returned %08h", value));
-      end
-      reg_cmd_hold = 0;
-      if (held == 0)
-        fail("bench error: no access held through reg_rst_n");
 
       // plain accesses still work
       reg_check(ADDR_DEFAULT_COUNT);
       reg_check(ADDR_ID);
       background_hits = 0;
       drain();
+
+      // reg_rst_n falls 50 ps before the edge that takes a write. The register is then written in full or not at
+      // all, and no other register changes, which a partial address or data would show: a write of ones to
+      // HITS or EVICTIONS with a part of its address would reach CTRL, DEFAULT_COUNT or another counter.
+      reg_cmd_reset_early = 1;
+      foreach (performed[k])
+        performed[k] = 0;
+      for (int n = 0; n < 6; n++) begin
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [31:0] previous;
+        int          counter;
+        case (n % 3)
+          0: begin
+            address = ADDR_DEFAULT_COUNT;
+            data = {29'd0, ~model.default_count};
+          end
+          1: begin
+            counter = CNT_HITS;
+            address = ADDR_COUNTERS + 16'(4 * counter);
+            data = 32'hFFFF_FFFF;
+          end
+          default: begin
+            counter = CNT_EVICTIONS;
+            address = ADDR_COUNTERS + 16'(4 * counter);
+            data = 32'hFFFF_FFFF;
+          end
+        endcase
+        previous = model.reg_read(address);
+        reg_access_with_reset(1, address, data, 0, 0, address, 0, value, ack_edge);
+        if (value != previous && value != ((n % 3 == 0) ? data : 32'd0))
+          fail($sformatf("reg_rst_n just before the edge that takes a write of %08h to %04h: it reads %08h, was %08h",
+                         data, address, value, previous));
+        performed[n % 3] += (value != previous);
+        if (n % 3 == 0)
+          model.default_count = value[2:0];
+        else
+          model.counters[counter] = value;
+        check_all_registers();
+
+        // a hit, so that HITS is never 0 previous its write
+        issue_simple(OPCODE_READ, background_lines[n], txn);
+        drain();
+      end
+      reg_cmd_reset_early = 0;
+      $display("write with reg_rst_n 50 ps before the edge that takes it: performed %0d of 2 to DEFAULT_COUNT, %0d of 2 to HITS",
+               performed[0], performed[1]);
+      if (reg_rdata_cleared_last >= 0)
+        $display("reg_rdata cleared at reg_clk edge %0d to %0d of reg_rst_n", reg_rdata_cleared_first, reg_rdata_cleared_last);
+
+      // The port runs on through reg_clk edges 1 and 2 of reg_rst_n, so an access whose acknowledge falls there is
+      // still acknowledged. Resets at cycles 2 to 4 of a write always place some acknowledge there.
+      begin
+        int total;
+        total = 0;
+        foreach (acknowledged_in_reset[k])
+          total += acknowledged_in_reset[k];
+        if (total == 0)
+          fail("no write acknowledged at reg_clk edge 1 or 2 of reg_rst_n: the port took the reset before edge 3");
+      end
 
       // both resets: the access in flight is lost; a new one started once reg_rst_n is high completes after
       // rst_n rises, with the values after the reset
@@ -1929,6 +2162,116 @@ module llc_tb;
       finish_with_counters();
     endtask
 
+    // A parity-failed way made with CTRL.PARITY_INJECT: hits on the good ways of its set go on, every other request
+    // of the set gets the tag-error response and changes nothing, and the failed way drops its fill done.
+    task automatic parity_failed_set();
+      logic [11:0] txn;
+      logic [11:0] injected;
+      logic [11:0] hits [$];
+      logic [11:0] refused [$];
+      logic [35:0] lines [7];
+      logic [8:0]  set;
+      logic [7:0]  lfsr_before;
+      logic [31:0] lookups_before;
+      logic [31:0] parity_before;
+      logic [31:0] misses_before;
+      logic [31:0] fills_before;
+      logic [31:0] drops_before;
+      int          way_shared;
+      int          way_modified;
+      int          failed_way;
+
+      sequencer_auto = 0;
+      for (int n = 0; n < 7; n++)
+        lines[n] = line_address(tag_pool[n], 0, 95);
+      set = lines[0][8:0];
+      make_resident(lines[0], STATE_SHARED, txn);
+      way_shared = int'(response_of[int'(txn)].way);
+      make_resident(lines[1], STATE_MODIFIED, txn);
+      way_modified = int'(response_of[int'(txn)].way);
+      set_control(4'hF, 3'd1);
+      issue_simple(OPCODE_READ, lines[2], injected);
+      drain(0);
+      set_control(4'h7, 3'd1);
+      expect_outcome(injected, OUTCOME_ALLOCATE, "allocation with PARITY_INJECT");
+      failed_way = int'(response_of[int'(injected)].way);
+      if (!entry_failed(model.sets[0][95].entry[failed_way]))
+        fail("bench error: PARITY_INJECT made no parity-failed way in the model");
+      lfsr_before = model.lfsr[0];
+      lookups_before = model.counters[CNT_LOOKUPS];
+      parity_before = model.counters[CNT_TAG_PARITY_ERRORS];
+      misses_before = model.counters[CNT_MISSES];
+      fills_before = model.counters[CNT_FILLS];
+      drops_before = model.counters[CNT_FILL_DROPS];
+
+      // good ways still hit
+      issue_simple(OPCODE_READ, lines[0], txn);
+      hits.push_back(txn);
+      issue_simple(OPCODE_WRITEBACK, lines[1], txn);
+      hits.push_back(txn);
+
+      // misses of every opcode are refused, the failed way's own tag included
+      issue_simple(OPCODE_READ, lines[3], txn);
+      refused.push_back(txn);
+      issue_simple(OPCODE_WRITEBACK, lines[4], txn);
+      refused.push_back(txn);
+      issue_simple(OPCODE_FLUSH, lines[5], txn);
+      refused.push_back(txn);
+      issue_simple(OPCODE_READ, lines[2], txn);
+      refused.push_back(txn);
+      drain(0);
+      expect_response(hits[0], "read hit on a good way beside a parity-failed way", 1'b1, 1'b0, STATE_SHARED, way_shared);
+      expect_command(hits[0], "read hit on a good way beside a parity-failed way", 1'b1, KIND_READ, way_shared, 1'b0);
+      expect_response(hits[1], "write-back hit on a good way beside a parity-failed way", 1'b1, 1'b0, STATE_MODIFIED, way_modified);
+      expect_command(hits[1], "write-back hit on a good way beside a parity-failed way", 1'b1, KIND_FILL, way_modified, 1'b0);
+      foreach (refused[i]) begin
+        expect_response(refused[i], $sformatf("request %0d in a set with a parity-failed way", i), 1'b0, 1'b0, STATE_ERROR, 0);
+        expect_command(refused[i], $sformatf("request %0d in a set with a parity-failed way", i), 1'b0, KIND_READ, -1, 1'b0);
+      end
+
+      // fill dones: the failed way drops its own, the good pending way takes its
+      send_fill(set, 4'(failed_way), STATE_SHARED);
+      send_fill(set, 4'(way_modified), STATE_MODIFIED);
+      wait_cycles(FILL_SETTLE);
+      refused.delete();
+      issue_simple(OPCODE_READ, lines[1], txn);
+      hits.push_back(txn);
+      issue_simple(OPCODE_READ, lines[2], txn);
+      refused.push_back(txn);
+      issue_simple(OPCODE_FLUSH, lines[0], txn);
+      hits.push_back(txn);
+      issue_simple(OPCODE_READ, lines[0], txn);
+      refused.push_back(txn);
+      drain(0);
+      expect_response(hits[2], "read after the fill done of a good way", 1'b1, 1'b0, STATE_MODIFIED, way_modified);
+      expect_response(hits[3], "flush of a good way beside a parity-failed way", 1'b1, 1'b0, STATE_SHARED, way_shared);
+      expect_command(hits[3], "flush of a good way beside a parity-failed way", 1'b0, KIND_READ, -1, 1'b0);
+      expect_response(refused[0], "read of the failed way's tag after its fill done", 1'b0, 1'b0, STATE_ERROR, 0);
+      expect_response(refused[1], "read of a flushed line in a set with a parity-failed way", 1'b0, 1'b0, STATE_ERROR, 0);
+
+      // Ten lookups read the failed way. The refused ones count in neither HITS nor MISSES, and stepped no LFSR,
+      // so the first miss in a clean set of the bank takes the way at the old start position.
+      if (model.counters[CNT_LOOKUPS] - lookups_before != 10 || model.counters[CNT_TAG_PARITY_ERRORS] - parity_before != 10 ||
+          model.counters[CNT_MISSES] != misses_before || model.counters[CNT_FILLS] - fills_before != 1 ||
+          model.counters[CNT_FILL_DROPS] - drops_before != 1 || model.lfsr[0] != lfsr_before || !model.status_tag_parity)
+        fail("bench error: the model counted the refused requests or the fill dones otherwise");
+      issue_simple(OPCODE_READ, line_address(tag_pool[6], 0, 96), txn);
+      drain(0);
+      expect_response(txn, "first miss in a clean set after the refused requests", 1'b0, 1'b0, STATE_INVALID, int'(lfsr_before[3:0]));
+      check_all_registers();
+      reg_set(ADDR_STATUS, 32'h0000_0004);
+      reg_check(ADDR_STATUS);
+
+      // the failed way stays failed until the sweep after rst_n
+      core_reset(8);
+      wait_credits();
+      issue_simple(OPCODE_READ, lines[3], txn);
+      drain(0);
+      expect_outcome(txn, OUTCOME_ALLOCATE, "miss in the set after rst_n");
+      sequencer_auto = 1;
+      check_all_registers();
+    endtask
+
     // request errors
     task automatic test_errors();
       logic [11:0] txn;
@@ -1936,9 +2279,10 @@ module llc_tb;
       logic [31:0] value;
       int          burst;
 
-      cycle_limit = 9000;
+      cycle_limit = 10000;
       power_on();
       make_tag_pool(16);
+      parity_failed_set();
       for (int n = 0; n < 8; n++)
         make_resident(line_address(tag_pool[n], n % 2, 70 + n), STATE_EXCLUSIVE, txn);
 
@@ -2186,7 +2530,7 @@ module llc_tb;
       reg_cmd_reset_at = -1;
       reg_done = 0;
       reg_go = 1;
-      wait_cycles(3);
+      wait_cycles(5);
       core_reset_release();
       while (!reg_done)
         step();
@@ -2287,6 +2631,54 @@ module llc_tb;
         fail($sformatf("bench error: %0d forced inserts among the 128 probes, expected two per bank", forced));
     endtask
 
+    // Every way of a set holds a line at key 8 (average 7, never hit) but three at key 5. In turn each way is hit up
+    // to key 4, alone below the key-5 class, and the next miss must take it whatever the start position.
+    task automatic victim_below_each_way(int bank, int set);
+      logic [11:0] txn;
+      logic [35:0] resident [16];
+      int          hits [16];
+
+      set_control(4'h7, 3'd7);
+      for (int n = 0; n < 16; n++) begin
+        logic [35:0] address;
+        address = line_address(27'(random_word()), bank, set);
+        make_resident(address, STATE_SHARED, txn);
+        resident[int'(response_of[int'(txn)].way)] = address;
+        hits[int'(response_of[int'(txn)].way)] = 0;
+      end
+      for (int w = 0; w < 16; w++) begin
+        if (w % 5 == 1)
+          for (int h = hits[w]; h < 3; h++)
+            issue_simple(OPCODE_READ, resident[w], txn);
+        if (w % 5 == 1)
+          hits[w] = 3;
+      end
+      drain(0);
+
+      for (int w = 0; w < 16; w++) begin
+        logic [35:0] address;
+        for (int h = hits[w]; h < 4; h++)
+          issue_simple(OPCODE_READ, resident[w], txn);
+        address = line_address(27'(random_word()), bank, set);
+        issue_simple(OPCODE_READ, address, txn);
+        drain(0);
+        expect_response(txn, $sformatf("miss with way %0d alone below key 5", w), 1'b0, 1'b0, STATE_SHARED, w);
+        send_fill(9'({8'(set), 1'(bank)}), 4'(w), STATE_SHARED);
+        wait_cycles(FILL_SETTLE);
+        resident[w] = address;
+        hits[w] = 0;
+
+        // the line that replaces a key-5 line is hit up to key 5 again
+        if (w % 5 == 1) begin
+          for (int h = 0; h < 3; h++)
+            issue_simple(OPCODE_READ, resident[w], txn);
+          hits[w] = 3;
+        end
+        drain(0);
+      end
+      set_control(4'h7, 3'd1);
+    endtask
+
     // victim choice, flush, write-back, tag parity
     task automatic test_victim();
       logic [11:0] txn;
@@ -2295,33 +2687,39 @@ module llc_tb;
       int          pf_way;
       logic [3:0]  ways [8];
 
-      cycle_limit = 14000;
+      cycle_limit = 18000;
       power_on();
       make_tag_pool(64);
       sequencer_auto = 0;
 
-      // invalid ways first, tie broken from the LFSR
+      // invalid ways first, tie broken from the LFSR, in each bank
       set = 10;
       set_control(4'h7, 3'd7);
-      for (int n = 0; n < 16; n++)
-        make_resident(line_address(tag_pool[n], 0, set), (n % 4 == 3) ? STATE_MODIFIED : STATE_SHARED, txn);
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int n = 0; n < 16; n++)
+          make_resident(line_address(tag_pool[n], bank, set), (n % 4 == 3) ? STATE_MODIFIED : STATE_SHARED, txn);
 
-      // current counts from 0 to 7 make the keys differ
-      for (int n = 0; n < 16; n++)
-        for (int h = 0; h < n % 8; h++)
-          issue_simple(OPCODE_READ, line_address(tag_pool[n], 0, set), txn);
-      drain(0);
-
-      // least expected remaining hits, then ties through the LFSR sequence
-      for (int n = 16; n < 40; n++) begin
-        issue_simple(OPCODE_READ, line_address(tag_pool[n], 0, set), txn);
+        // current counts from 0 to 7 make the keys differ
+        for (int n = 0; n < 16; n++)
+          for (int h = 0; h < n % 8; h++)
+            issue_simple(OPCODE_READ, line_address(tag_pool[n], bank, set), txn);
         drain(0);
-        if (outcome_of[int'(txn)] == OUTCOME_ALLOCATE && n % 3 != 0)
-          send_fill(9'({8'(set), 1'b0}), response_of[int'(txn)].way, (n % 2 == 1) ? STATE_MODIFIED : STATE_EXCLUSIVE);
-      end
-      drain(0);
 
-      // all ways fill pending: pass-through for read and write-back misses, flush of a pending line does nothing
+        // least expected remaining hits, then ties through the LFSR sequence
+        for (int n = 16; n < 40; n++) begin
+          issue_simple(OPCODE_READ, line_address(tag_pool[n], bank, set), txn);
+          drain(0);
+          if (outcome_of[int'(txn)] == OUTCOME_ALLOCATE && n % 3 != 0)
+            send_fill(9'({8'(set), 1'(bank)}), response_of[int'(txn)].way, (n % 2 == 1) ? STATE_MODIFIED : STATE_EXCLUSIVE);
+        end
+        drain(0);
+      end
+
+      victim_below_each_way(0, 16);
+      victim_below_each_way(1, 16);
+
+      // all ways fill pending: pass-through for read and write-back misses; a flush, write-back and read of pending
+      // lines make them PENDING_FLUSHED, PENDING_MODIFIED and leave the third as it is
       set = 11;
       for (int n = 0; n < 16; n++)
         issue_simple(OPCODE_READ, line_address(tag_pool[n], 1, set), txn);
@@ -2336,7 +2734,7 @@ module llc_tb;
       issue_simple(OPCODE_READ, line_address(tag_pool[5], 1, set), txn);
       drain(0);
 
-      // one way filled: it is the only candidate
+      // one way filled, whatever its pending state: it is the only candidate
       send_fill(9'({8'(set), 1'b1}), 4'd9, STATE_SHARED);
       wait_cycles(FILL_SETTLE);
       issue_simple(OPCODE_READ, line_address(tag_pool[22], 1, set), txn);
@@ -2371,7 +2769,7 @@ module llc_tb;
         issue_simple(OPCODE_READ, line_address(tag_pool[n], 1, set), txn);
       drain(0);
 
-      // parity inject on one allocation and on one fill done
+      // parity inject on one allocation and on one fill done: the set then refuses every miss
       set = 14;
       make_resident(line_address(tag_pool[50], 0, set), STATE_SHARED, txn);
       set_control(4'hF, 3'd1);
@@ -2401,6 +2799,153 @@ module llc_tb;
       if (model.counters[CNT_TAG_PARITY_ERRORS] < 2)
         fail("bench error: parity-failed ways not reached");
       sequencer_auto = 1;
+      finish_with_counters();
+    endtask
+
+    // write-back and flush of lines under fill, and the fill dones that complete them
+    task automatic test_pending();
+      logic [11:0] txn;
+      logic [11:0] first;
+      logic [11:0] second;
+      logic [11:0] flushed;
+      logic [35:0] line;
+      logic [8:0]  set;
+      int          way;
+      int          other;
+
+      cycle_limit = 14000;
+      power_on();
+      make_tag_pool(64);
+      sequencer_auto = 0;
+
+      // write-back hit under fill: WRITE, and the line waits as PENDING_MODIFIED until its fill done
+      line = line_address(tag_pool[0], 0, 20);
+      set = line[8:0];
+      issue_simple(OPCODE_READ, line, first);
+      issue_simple(OPCODE_WRITEBACK, line, txn);
+      drain(0);
+      expect_outcome(first, OUTCOME_ALLOCATE, "first miss of the line");
+      way = int'(response_of[int'(first)].way);
+      expect_response(txn, "write-back hit on a FILL_PENDING line", 1'b1, 1'b0, STATE_FILL_PENDING, way);
+      expect_command(txn, "write-back hit on a FILL_PENDING line", 1'b1, KIND_WRITE, way, 1'b0);
+      issue_simple(OPCODE_WRITEBACK, line, txn);
+      issue_simple(OPCODE_READ, line, second);
+      drain(0);
+      expect_response(txn, "write-back hit on a PENDING_MODIFIED line", 1'b1, 1'b0, STATE_PENDING_MODIFIED, way);
+      expect_command(txn, "write-back hit on a PENDING_MODIFIED line", 1'b1, KIND_WRITE, way, 1'b0);
+      expect_response(second, "read hit on a PENDING_MODIFIED line", 1'b1, 1'b0, STATE_PENDING_MODIFIED, way);
+      expect_command(second, "read hit on a PENDING_MODIFIED line", 1'b1, KIND_READ, way, 1'b0);
+
+      // a bad fill state is dropped; the good fill done makes the line MODIFIED whatever state it names
+      send_fill(set, 4'(way), STATE_FILL_PENDING);
+      send_fill(set, 4'(way), STATE_SHARED);
+      wait_cycles(FILL_SETTLE);
+      issue_simple(OPCODE_READ, line, txn);
+      drain(0);
+      expect_response(txn, "read after the fill done of a PENDING_MODIFIED line", 1'b1, 1'b0, STATE_MODIFIED, way);
+
+      // flush of a FILL_PENDING line in a set whose other ways hold lines: no command, PENDING_FLUSHED
+      for (int n = 0; n < 15; n++)
+        make_resident(line_address(tag_pool[10 + n], 0, 22), STATE_SHARED, txn);
+      line = line_address(tag_pool[1], 0, 22);
+      set = line[8:0];
+      issue_simple(OPCODE_READ, line, first);
+      issue_simple(OPCODE_READ, line, txn);
+      drain(0);
+      expect_outcome(first, OUTCOME_ALLOCATE, "miss into the last invalid way");
+      way = int'(response_of[int'(first)].way);
+      expect_response(txn, "read hit on a FILL_PENDING line", 1'b1, 1'b0, STATE_FILL_PENDING, way);
+      issue_simple(OPCODE_FLUSH, line, flushed);
+      issue_simple(OPCODE_READ, line, second);
+      drain(0);
+      expect_response(flushed, "flush of a FILL_PENDING line", 1'b1, 1'b0, STATE_FILL_PENDING, way);
+      expect_command(flushed, "flush of a FILL_PENDING line", 1'b0, KIND_READ, -1, 1'b0);
+
+      // The read of the same tag right behind the flush, with the fill still owed, neither matches the flushed
+      // way nor takes it as the victim (it would be the only key-0 way), so it evicts a resident line.
+      expect_outcome(second, OUTCOME_ALLOCATE, "read of a flushed line while its fill is outstanding");
+      other = int'(response_of[int'(second)].way);
+      if (other == way)
+        fail("read of a flushed line while its fill is outstanding: allocated the PENDING_FLUSHED way");
+      expect_response(second, "read of a flushed line while its fill is outstanding", 1'b0, 1'b0, STATE_SHARED, other);
+      expect_command(second, "read of a flushed line while its fill is outstanding", 1'b1, KIND_FILL, other, 1'b0);
+
+      // the flushed way's fill done empties it, so it is then the one invalid way of the set
+      send_fill(set, 4'(way), STATE_EXCLUSIVE);
+      send_fill(set, 4'(other), STATE_SHARED);
+      wait_cycles(FILL_SETTLE);
+      issue_simple(OPCODE_READ, line, txn);
+      drain(0);
+      expect_response(txn, "read after both fill dones", 1'b1, 1'b0, STATE_SHARED, other);
+      issue_simple(OPCODE_READ, line_address(tag_pool[30], 0, 22), txn);
+      drain(0);
+      expect_response(txn, "miss after the fill done of a PENDING_FLUSHED way", 1'b0, 1'b0, STATE_INVALID, way);
+
+      // flush of a PENDING_MODIFIED line: READ with write-back, then PENDING_FLUSHED
+      line = line_address(tag_pool[2], 1, 24);
+      set = line[8:0];
+      issue_simple(OPCODE_READ, line, first);
+      issue_simple(OPCODE_WRITEBACK, line, txn);
+      issue_simple(OPCODE_FLUSH, line, flushed);
+      drain(0);
+      way = int'(response_of[int'(first)].way);
+      expect_response(flushed, "flush of a PENDING_MODIFIED line", 1'b1, 1'b0, STATE_PENDING_MODIFIED, way);
+      expect_command(flushed, "flush of a PENDING_MODIFIED line", 1'b1, KIND_READ, way, 1'b1);
+
+      // the line is gone: a flush misses, a write-back allocates another way
+      issue_simple(OPCODE_FLUSH, line, txn);
+      issue_simple(OPCODE_WRITEBACK, line, second);
+      drain(0);
+      expect_response(txn, "flush of a flushed line", 1'b0, 1'b0, STATE_INVALID, 0);
+      expect_command(txn, "flush of a flushed line", 1'b0, KIND_READ, -1, 1'b0);
+      expect_outcome(second, OUTCOME_ALLOCATE, "write-back of a flushed line while its fill is outstanding");
+      other = int'(response_of[int'(second)].way);
+      if (other == way)
+        fail("write-back of a flushed line while its fill is outstanding: allocated the PENDING_FLUSHED way");
+      send_fill(set, 4'(way), STATE_MODIFIED);
+      send_fill(set, 4'(other), STATE_MODIFIED);
+      wait_cycles(FILL_SETTLE);
+      issue_simple(OPCODE_FLUSH, line, txn);
+      drain(0);
+      expect_response(txn, "flush after both fill dones", 1'b1, 1'b0, STATE_MODIFIED, other);
+      expect_command(txn, "flush after both fill dones", 1'b1, KIND_READ, other, 1'b1);
+
+      // every way pending, in all three pending states: misses still pass through
+      for (int n = 0; n < 16; n++)
+        issue_simple(OPCODE_READ, line_address(tag_pool[32 + n], 1, 26), txn);
+      drain(0);
+      issue_simple(OPCODE_WRITEBACK, line_address(tag_pool[32], 1, 26), txn);
+      issue_simple(OPCODE_FLUSH, line_address(tag_pool[33], 1, 26), flushed);
+      issue_simple(OPCODE_READ, line_address(tag_pool[50], 1, 26), first);
+      issue_simple(OPCODE_WRITEBACK, line_address(tag_pool[51], 1, 26), second);
+      drain(0);
+      expect_response(txn, "write-back in a set with every way pending", 1'b1, 1'b0, STATE_FILL_PENDING, -1);
+      expect_outcome(first, OUTCOME_ALL_PENDING, "read miss with every way pending");
+      expect_response(first, "read miss with every way pending", 1'b0, 1'b1, STATE_INVALID, 0);
+      expect_command(first, "read miss with every way pending", 1'b1, KIND_PASS, 0, 1'b0);
+      expect_outcome(second, OUTCOME_ALL_PENDING, "write-back miss with every way pending");
+      expect_command(second, "write-back miss with every way pending", 1'b1, KIND_PASS, 0, 1'b0);
+
+      // the flushed way's fill done leaves it the only candidate
+      way = int'(response_of[int'(flushed)].way);
+      send_fill({8'd26, 1'b1}, 4'(way), STATE_SHARED);
+      wait_cycles(FILL_SETTLE);
+      issue_simple(OPCODE_READ, line_address(tag_pool[52], 1, 26), txn);
+      drain(0);
+      expect_response(txn, "miss after the fill done of the flushed way", 1'b0, 1'b0, STATE_INVALID, way);
+      check_all_registers();
+
+      // write-backs and flushes racing the fill dones of their lines
+      sequencer_auto = 1;
+      sequencer_delay_min = 0;
+      sequencer_delay_max = 24;
+      gen_set_base = 40;
+      gen_sets = 2;
+      gen_tags = 24;
+      gen_bank_mode = 2;
+      gen_percent_writeback = 30;
+      gen_percent_flush = 25;
+      random_traffic(900, 100);
       finish_with_counters();
     endtask
 
@@ -2478,7 +3023,65 @@ module llc_tb;
       reg_check(ADDR_STATUS);
       reg_set(ADDR_STATUS, 32'hF);
       reg_check(ADDR_STATUS);
+      register_access_once();
       finish_with_counters();
+    endtask
+
+    // Every access is performed once. A slow master holds reg_req high after the acknowledge, which must start no
+    // second access: its acknowledge would come after the master has gone idle. A clear of LOOKUPS in traffic of
+    // one lookup a cycle must leave the count of the lookups after one clear, not after a later repeat of it.
+    task automatic register_access_once();
+      logic [11:0] txn;
+      logic [31:0] value;
+
+      for (int n = 1; n <= 10; n++) begin
+        reg_release_delay = n;
+        if (n % 2 == 0)
+          reg_check(ADDR_ID);
+        else
+          reg_set(ADDR_DEFAULT_COUNT, 32'(n % 8));
+        reg_release_delay = 0;
+        wait_cycles(40);
+      end
+      reg_check(ADDR_DEFAULT_COUNT);
+      reg_set(ADDR_DEFAULT_COUNT, 32'd1);
+
+      for (int n = 0; n < 8; n++) begin
+        logic [35:0] address;
+        address = line_address(tag_pool[n], n % 2, 220 + n);
+        make_resident(address, STATE_SHARED, txn);
+        background_lines.push_back(address);
+      end
+      background_dense = 1;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        int counted [16];
+        int raised;
+        background_hits = 1;
+        wait_cycles(30 + attempt);
+        launch_log.delete();
+        launch_logging = 1;
+        reg_set(ADDR_COUNTERS + 16'(4 * CNT_LOOKUPS), 32'd0);
+        raised = reg_raise_cycle;
+        wait_cycles(20);
+        background_hits = 0;
+        drain();
+        launch_logging = 0;
+        reg_access(0, ADDR_COUNTERS + 16'(4 * CNT_LOOKUPS), 0, value);
+        foreach (counted[x]) begin
+          counted[x] = 0;
+          foreach (launch_log[i])
+            if (launch_log[i] >= raised + x)
+              counted[x]++;
+        end
+        // Lookups are counted at their launch edge, and the clear is performed at edge 5 to 7 after the cycle in
+        // which reg_req rose; one edge either side is allowed.
+        if (value < counted[8] || value > counted[4])
+          fail($sformatf("LOOKUPS cleared in traffic reads %0d, expected %0d to %0d: the clear was not performed once",
+                         value, counted[8], counted[4]));
+        model.counters[CNT_LOOKUPS] = value;
+      end
+      background_dense = 0;
+      background_lines.delete();
     endtask
 
     function new();
@@ -2518,6 +3121,7 @@ module llc_tb;
       "errors":      bench.test_errors();
       "predictor":   bench.test_predictor();
       "victim":      bench.test_victim();
+      "pending":     bench.test_pending();
       "registers":   bench.test_registers();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
