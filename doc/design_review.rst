@@ -4,7 +4,8 @@ Design review
 
 Before design work the plan was checked against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
-implementation, and the open rows are still without a fix. Each row has the case that fails, its severity, the change
+implementation, and rows R14 to R19 in a second reading of the plan against the requirements. The open rows are still
+without a fix. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
@@ -127,6 +128,57 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        leaves a register through one mux. The update two operations ahead comes through the pending write register.
      - bench run ``+test=predictor`` (a lookup right behind an update of its entry), and placed timing of run
        ``base`` (+63.6 ps, worst path in a bank's forward select)
+   * - R14
+     - A ``READ`` miss makes way 5 ``FILL_PENDING``, and an upper cache writes the line back before the fill done. The
+       write-back got ``PASS`` and the fill done then made the way clean with memory's older data, so a later read
+       hit returned stale data. A ``FLUSH`` of the pending line did nothing, and the fill done revived the line.
+     - serious
+     - Two stored states: ``PENDING_MODIFIED`` (the write-back's data waits behind the fill, sent as the new command
+       kind ``WRITE``) and ``PENDING_FLUSHED``. Fill done makes them ``MODIFIED`` and ``INVALID``, neither is a
+       victim, and a flushed line never matches.
+     - bench run ``+test=pending``, which fails on the earlier RTL (write-back under fill answered ``PASS``), and the
+       message model
+   * - R15
+     - A ``READ`` evicts modified line A with a write-back, and a read of A two cycles later misses. Its memory read
+       could overtake the write-back, still being read out of the array, and fetch the old A.
+     - serious
+     - The slice keeps no record of the write-back, so the ordering is the mesh stop's duty: it holds a memory read of
+       a line until every earlier write-back of that line is ordered ahead of it (*llc_tag integration*).
+     - message model, with a broken variant without the rule
+   * - R16
+     - A modified line's stored tag loses a bit. The way counted as invalid, was allocated over without a write-back,
+       and the modified data was lost, with only a counter to show it.
+     - serious
+     - A parity-failed way never matches, is never a victim and takes no fill done. A request that hits no good way
+       of such a set gets the tag-error response, sends no command and changes nothing, and ``STATUS.TAG_PARITY`` is
+       set. The initialization sweep clears the way.
+     - bench run ``+test=errors`` (the parity-failed set), which fails on the earlier RTL (the failed way allocated)
+   * - R17
+     - The ``shift`` mode held ``scan_en`` at 1, so no capture path was timed in any mode, among them the crossings
+       between the core and the register port, which run on ``clk`` in scan test.
+     - serious
+     - ``shift`` holds only ``scan_mode``. The flow repairs hold in that mode in a session of its own after the clock
+       tree.
+     - sign-off's slack check in ``shift``, and the flow's shift-mode report after the tree
+   * - R18
+     - ``reg_rst_n`` falls just before the edge that takes a register write. The synchronizer's output fell at once
+       and fed synchronous resets, untimed, so some flops of the port could take the reset at that edge and some one
+       edge later, and the core could see a request with mixed fields.
+     - serious
+     - Two flops behind each reset synchronizer make the assertion synchronous. Resets act at the third edge, and
+       ``reg_rst_n`` must last three ``reg_clk`` cycles.
+     - bench runs ``+test=core_reset`` and ``+test=reg_reset`` (reset timing at the ports, a write cut off 50 ps
+       before its edge), which fail on the earlier RTL. An assertion that the internal resets change only at a
+       clock edge, spliced into the bench outside sign-off, failed on the earlier RTL and passed on this one. It is
+       not kept, since the bench may not name signals inside the design.
+   * - R19
+     - A register master that was not reset kept ``reg_req`` high through ``reg_rst_n``. The port could not tell the
+       old access from a new one, so the write ran twice.
+     - moderate
+     - The register master resets with ``reg_rst_n`` and holds ``reg_req`` low while it is low, so a high
+       ``reg_req`` after the release is always a new access.
+     - bench run ``+test=reg_reset`` (a master that resets with the port, a new access right after the release
+       performed exactly once)
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree

@@ -1145,15 +1145,19 @@ The outcome depends on the cycle of the access in which ``reg_rst_n`` asserts.
      - Outcome
    * - 0
      - the request is not taken
-   * - 1 to 3
+   * - 1
      - performed once in the core, not acknowledged
-   * - 4
-     - either outcome of the rows above and below
-   * - 5 and later
+   * - 2 to 4
+     - performed once in the core, and acknowledged in the first two cycles of the reset or not at all
+   * - 5
+     - performed once and acknowledged, before the reset or in its first two cycles
+   * - 6 and later
      - performed and acknowledged before the reset
 
-After a ``reg_rst_n`` the port takes a new ``reg_req`` once the core side is idle. A ``reg_req`` that is high then is
-a new access, so a master that holds ``reg_req`` through the reset has its access performed a second time.
+The register master resets with ``reg_rst_n``. It drops its access and holds ``reg_req`` low while ``reg_rst_n`` is
+low, and so never sees an acknowledge raised in the first two cycles of the reset. After the reset the port takes a
+new ``reg_req`` once the core side is idle, and a ``reg_req`` that is high then is always a new access. A master that
+held ``reg_req`` through the reset would have its access performed a second time.
 
 A ``rst_n`` alone during an access resets the core side of the port, while the ``reg_clk`` side keeps the request. The
 access is performed before the reset, after it, or both, and the acknowledge carries the read value of the last

@@ -701,18 +701,26 @@ rate, the four-phase handshake) and has a watchdog.
    * - ``+test=sameset``
      - back-to-back requests to one set (forwarding), fill dones against queued and selected requests, two misses to
        one line, ``WRITEBACK`` and ``FLUSH`` against a pending fill
+   * - ``+test=pending``
+     - ``WRITEBACK`` and ``FLUSH`` hits on each pending state, a hit under fill on ``PENDING_MODIFIED``, a dropped and
+       an applied fill done on each, a flushed way that must not be matched or chosen as victim until its fill done
+       empties it, a set with every way pending, and a random stretch of write-backs and flushes racing fill dones
    * - ``+test=backpressure``
      - ``resp_ready`` low for 1,000 cycles while fill dones arrive at the full allowed rate, then release
    * - ``+test=core_reset``
-     - ``rst_n`` in mid-traffic with fills outstanding, no response or credit afterwards that the bench did not cause,
+     - the reset acting at the third edge (credits go on for two edges of the reset and the first credit comes four
+       cycles later than with ``scan_mode`` 1), ``rst_n`` in mid-traffic with fills outstanding, no response or
+       credit afterwards that the bench did not cause,
        a request and a fill done in the first cycle they are allowed after the reset, so that a selected entry's
        credit meets the initial credits
    * - ``+test=reg_reset``
-     - ``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases, an access in the first cycle
-       after the reset, and accesses across ``rst_n``
+     - ``reg_rst_n`` at each ``reg_clk`` cycle of an access at several ``clk`` phases with a master that resets with
+       it, ``reg_rst_n`` falling 50 ps before the edge that takes a write (all or none of the write), an access in the
+       first cycle after the reset, and accesses across ``rst_n``
    * - ``+test=errors``
-     - each covered request bit flipped in turn with other transactions outstanding, unused opcodes, tag parity
-       through ``PARITY_INJECT``, a fill done to a way that is not pending, a fill-done FIFO overflow
+     - a set with a parity-failed way (hits on good ways, the tag-error response to each opcode's miss, no LFSR step,
+       the fill done dropped, the counters), each covered request bit flipped in turn with other transactions
+       outstanding, unused opcodes, a fill done to a way that is not pending, a fill-done FIFO overflow
    * - ``+test=predictor``
      - a bypassed region that relearns, the forced insert every 32nd zero prediction, a lookup right behind an update
        of its entry, a region that folds to the swept partial tag just after reset
