@@ -88,7 +88,8 @@ What the sequencer must do
 * Send at most one fill done every two cycles, so ``fill_valid`` is never high in two consecutive cycles.
 * Send exactly one fill done for each ``FILL`` command, once the data is in the way, with the line's new state
   (``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``).
-* Take every command, one a cycle at most, and carry out the commands of a set in the order received. A ``READ`` or
+* Take every command, one a cycle at most, and carry out the commands of a set in the order received, ``PASS``
+  included. A ``READ`` or
   ``WRITE`` of a way whose fill is outstanding is ordered after that fill.
 * Send no fill done for a ``WRITE``. Its data goes into the way after the outstanding fill, and the fill's own done
   then makes the line ``MODIFIED``.
@@ -105,13 +106,15 @@ What the mesh stop must do
 * Treat a response with ``resp_state`` ``ERROR`` and ``resp_hit`` 1 (the fatal mark) as a link error. Its
   ``resp_txn`` cannot be trusted, so the transaction it belongs to is unknown, and the slice needs ``rst_n``.
   ``STATUS.FATAL`` records it until ``rst_n`` or a write of 1.
-* Hold a memory read of a line until every earlier write-back of that line is ordered ahead of it at memory. A
+* Hold a memory read of a line until every write-back of that line from an earlier command is ordered ahead of it at
+  memory, and let write-backs of one line reach memory in command order. A
   ``READ`` that evicts a ``MODIFIED`` line sends a command with ``cmd_writeback`` 1, and the sequencer reads the old
   data out of the array before it goes to memory. A read of the evicted line two cycles later misses, and its
   ``FILL`` or ``PASS`` would otherwise fetch the old data from memory. Written-back data from a ``PASS`` or from the
   mesh stop's own write (after a tag-error response to a ``WRITEBACK``) is ordered the same way.
 * Write the data of a ``WRITEBACK`` that gets the tag-error response (``resp_state`` ``ERROR`` with ``resp_hit`` 0) to
-  memory itself, as for a ``PASS``, so that no modified data is lost.
+  memory itself, as for a ``PASS``. A modified line whose stored tag fails parity cannot be written back, since its
+  address is in doubt: ``STATUS.TAG_PARITY`` reports it, and the slice needs ``rst_n``.
 * Reset with ``rst_n`` and drop its requests in flight.
 
 

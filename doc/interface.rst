@@ -71,7 +71,7 @@ Line states travel in ``resp_state`` and ``fill_state``.
      - tag allocated, and the sequencer owes a fill done for the way
    * - 5
      - ``PENDING_MODIFIED``
-     - as ``FILL_PENDING``, and written-back data waits to be written into the way after the fill
+     - as ``FILL_PENDING``, and the data going into the way is a write-back, so the line is dirty
    * - 6
      - ``PENDING_FLUSHED``
      - as ``FILL_PENDING``, and the line has been flushed, so the fill done empties the way
@@ -535,8 +535,8 @@ Otherwise the predictor gives the predicted count p. When p is 0 and ``CTRL.BYPA
 insert counter steps, and the request is bypassed unless the counter was 31 before the step, in which case it is
 inserted anyway. The counter is 0 after reset, so the 32nd zero prediction of a bank after reset is inserted. When p
 is 0 and ``BYPASS_ENABLE`` is clear, the request is allocated and the counter does not step.
-An allocation writes the victim way with the request tag, state ``FILL_PENDING``, current count 0 and average count
-p. If vs was ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``, the predictor is updated for the evicted line.
+An allocation writes the victim way with the request tag, current count 0, average count p and state
+``FILL_PENDING`` for a ``READ`` or ``PENDING_MODIFIED`` for a ``WRITEBACK``. If vs was ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED``, the predictor is updated for the evicted line.
 
 .. list-table:: READ
    :header-rows: 1
@@ -613,7 +613,7 @@ outstanding fill and any write queued behind it.
      - s
      - request tag
      - ``FILL``, h, 0
-     - h becomes ``FILL_PENDING``, current count plus 1, saturating at 7
+     - h becomes ``PENDING_MODIFIED``, current count plus 1, saturating at 7
    * - Hit, s is ``FILL_PENDING`` or ``PENDING_MODIFIED``
      - 1
      - 0
@@ -632,7 +632,8 @@ outstanding fill and any write queued behind it.
      - as ``READ``
 
 After a ``WRITEBACK`` hit the sequencer writes the data into the way and answers with a fill done, normally with
-``fill_state`` ``MODIFIED``. On a hit under fill the data is written after the outstanding fill, without a fill done
+``fill_state`` ``MODIFIED``. The way is ``PENDING_MODIFIED`` meanwhile, because the data is dirty from the start: a
+``FLUSH`` that comes before the fill done must write it back. On a hit under fill the data is written after the outstanding fill, without a fill done
 of its own, and that fill's done makes the line ``MODIFIED``.
 
 .. list-table:: FLUSH
@@ -1315,7 +1316,7 @@ Requests and fill dones that share a set, a way, a FIFO or a register are resolv
      - The request goes first.
    * - A fill done and a ``WRITEBACK`` hit on the same ``FILL_PENDING`` way
      - If the ``WRITEBACK`` goes first it gets ``WRITE`` and the fill done makes the line ``MODIFIED``. If it goes
-       second it finds the filled line and makes it ``FILL_PENDING`` again with a ``FILL``.
+       second it finds the filled line and makes it ``PENDING_MODIFIED`` with a ``FILL``.
    * - A fill done and a ``FLUSH`` of the same ``FILL_PENDING`` way
      - If the ``FLUSH`` goes first the way becomes ``PENDING_FLUSHED`` and the fill done empties it. If it goes second
        it removes the filled line. Either way the line is gone once both are done.

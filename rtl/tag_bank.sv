@@ -583,7 +583,9 @@ module tag_bank
   assign upper_half = has_target ? |target[WAYS-1:WAYS_PER_TAG_MACRO] : victim_way[WAY_BITS-1];
   assign changed = has_target ? target : victim;
 
-  // A line under fill keeps its pending state until the fill done, which then applies what it recorded.
+  // A line under fill keeps its pending state until the fill done, which then applies what it recorded. A WRITEBACK
+  // always leaves its way PENDING_MODIFIED, since the data it sends into the way is dirty even when its FILL is the
+  // way's only outstanding command, and a FLUSH before the fill done must then write it back.
   always_comb begin
     if (compare_is_fill) begin
       if (compare_target_state == STATE_PENDING_MODIFIED) begin
@@ -595,7 +597,7 @@ module tag_bank
       end
     end else if (compare_flush) begin
       new_state = hit_pending ? STATE_PENDING_FLUSHED : STATE_INVALID;
-    end else if (hit_pending) begin
+    end else if (compare_writeback) begin
       new_state = STATE_PENDING_MODIFIED;
     end else begin
       new_state = STATE_FILL_PENDING;

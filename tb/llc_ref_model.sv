@@ -377,7 +377,8 @@ package llc_ref_pkg;
               result.next_set.entry[hit_way] = encode_entry(tag, STATE_PENDING_MODIFIED, inject());
               result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_WRITE, src: r.src, writeback: 1'b0};
             end else begin
-              result.next_set.entry[hit_way] = encode_entry(tag, STATE_FILL_PENDING, inject());
+              // the written-back data goes into the way, so the line is dirty before its fill done
+              result.next_set.entry[hit_way] = encode_entry(tag, STATE_PENDING_MODIFIED, inject());
               result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(hit_way), kind: KIND_FILL, src: r.src, writeback: 1'b0};
             end
           end
@@ -463,7 +464,8 @@ package llc_ref_pkg;
                           tag: (victim_state == STATE_INVALID) ? 27'd0 : set_now.entry[victim][26:0]};
       result.command = '{valid: 1'b1, set: r.addr[8:0], way: 4'(victim), kind: KIND_FILL, src: r.src,
                          writeback: victim_state == STATE_MODIFIED};
-      result.next_set.entry[victim] = encode_entry(tag, STATE_FILL_PENDING, inject());
+      result.next_set.entry[victim] = encode_entry(tag, (r.opcode == OPCODE_WRITEBACK) ? STATE_PENDING_MODIFIED :
+                                                   STATE_FILL_PENDING, inject());
       result.next_set.cur[victim] = 3'd0;
       result.next_set.avg[victim] = predicted;
       if (victim_state != STATE_INVALID) begin
