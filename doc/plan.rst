@@ -723,7 +723,9 @@ rate, the four-phase handshake) and has a watchdog.
        outstanding, unused opcodes, a fill done to a way that is not pending, a fill-done FIFO overflow
    * - ``+test=predictor``
      - a bypassed region that relearns, the forced insert every 32nd zero prediction, a lookup right behind an update
-       of its entry, a region that folds to the swept partial tag just after reset
+       of its entry, a region that folds to the swept partial tag just after reset (both banks, at ``DEFAULT_COUNT`` 1
+       and 0), every predictor set of both banks filled with eight learned counts, and lookups 1, 3 and 5 cycles
+       behind the update that replaces their entry
    * - ``+test=victim``
      - keys, ties from the LFSR start position across the wrap, invalid ways first, all ways pending
    * - ``+test=registers``

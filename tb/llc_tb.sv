@@ -2402,7 +2402,7 @@ module llc_tb;
       logic [11:0] inserted;
       int          set;
 
-      cycle_limit = 20000;
+      cycle_limit = 40000;
       power_on();
       sequencer_auto = 0;
       set = 33;
@@ -2551,9 +2551,62 @@ module llc_tb;
       expect_outcome(txn, OUTCOME_ALLOCATE, "partial tag zero after the sweep");
       if (outcome_count[OUTCOME_BYPASS] < 31)
         fail("bench error: too few bypasses");
+      swept_tag_both_banks();
       sequencer_auto = 1;
       predictor_every_set();
+      predictor_full_sets();
       finish_with_counters();
+    endtask
+
+    // The predictor rows swept before the DEFAULT_COUNT write above can hold another count than those swept after
+    // it, so the partial-tag-zero regions of both banks are looked up at a default of one and again at zero.
+    task automatic swept_tag_both_banks();
+      logic [26:0] zero_region [$];
+      logic [11:0] txn;
+      logic [11:0] probe [2][64];
+      bit          probed [2][64];
+
+      // default one: a match would have to give the swept count, and the other bank is new here
+      for (int index = 0; index < 64; index++) begin
+        if (region_size(6'(index), 13'h0000) == 0)
+          continue;
+        region_tags(6'(index), 13'h0000, 1, index % 3, zero_region);
+        issue_simple(OPCODE_READ, line_address(zero_region[0], 1 - index % 2, 128 + index), txn);
+      end
+      drain(0);
+      expect_outcome(txn, OUTCOME_ALLOCATE, "partial tag zero after the sweep, other bank");
+
+      // default zero: every lookup must predict zero
+      set_control(4'h7, 3'd0);
+      for (int index = 0; index < 64; index++) begin
+        probed[0][index] = 0;
+        probed[1][index] = 0;
+        if (region_size(6'(index), 13'h0000) == 0)
+          continue;
+        region_tags(6'(index), 13'h0000, 1, 3, zero_region);
+        for (int bank = 0; bank < 2; bank++) begin
+          probed[bank][index] = 1;
+          probe[bank][index] = allocate_txn();
+          issue(make_request(OPCODE_READ, line_address(zero_region[0], bank, 192 + index), probe[bank][index], 8'h7C));
+        end
+      end
+      drain(0);
+      for (int bank = 0; bank < 2; bank++)
+        for (int index = 0; index < 64; index++) begin
+          string what;
+          if (!probed[bank][index])
+            continue;
+          what = $sformatf("partial tag zero at a default of zero, predictor set %0d of bank %0d", index, bank);
+          if (outcome_of[int'(probe[bank][index])] == OUTCOME_FORCED_INSERT) begin
+            region_tags(6'(index), 13'h0000, 1, 5, zero_region);
+            issue_simple(OPCODE_READ, line_address(zero_region[0], bank, 200 + index % 32), txn);
+            drain(0);
+            expect_outcome(txn, OUTCOME_BYPASS, what);
+          end else begin
+            expect_outcome(probe[bank][index], OUTCOME_BYPASS, what);
+          end
+        end
+      set_control(4'h7, 3'd1);
     endtask
 
     // a tag of the given predictor index: the index is an XOR of fields, so the low six bits can set it
@@ -2564,6 +2617,9 @@ module llc_tb;
       t[5:0] = index ^ predictor_index(t);
       return t;
     endfunction
+
+    // partial tags of the regions each predictor set holds, in the order of their entries
+    logic [12:0] set_partials [2][64][$] /*verilator public*/;
 
     // Every predictor set of both banks learns zero for two regions from lines flushed unused, and a new line of
     // the first region must then be bypassed. The second update must take another invalid entry and leave the
@@ -2585,6 +2641,9 @@ module llc_tb;
           while (predictor_tag(second_seed) == predictor_tag(first_seed));
           region_tags(6'(index), predictor_tag(first_seed), 3, 0, first[bank][index]);
           region_tags(6'(index), predictor_tag(second_seed), 1, 0, second[bank][index]);
+          set_partials[bank][index].delete();
+          set_partials[bank][index].push_back(predictor_tag(first_seed));
+          set_partials[bank][index].push_back(predictor_tag(second_seed));
         end
 
       // train: allocate, fill, flush
@@ -2629,6 +2688,138 @@ module llc_tb;
         end
       if (forced != 4)
         fail($sformatf("bench error: %0d forced inserts among the 128 probes, expected two per bank", forced));
+    endtask
+
+    // count learned by ways 2 to 7: alternately zero and a power of two that changes with the set
+    function automatic logic [2:0] learned_average(int index, int way);
+      if (way < 2)
+        return 3'd0;
+      return (way % 2 == (index / 3) % 2) ? 3'(1 << (index % 3)) : 3'd0;
+    endfunction
+
+    function automatic logic [12:0] fresh_partial(int bank, int index);
+      logic [12:0] partial;
+      bit          fresh;
+      do begin
+        partial = predictor_tag(tag_of_index(6'(index), random_word()));
+        fresh = partial != 13'h0000;
+        foreach (set_partials[bank][index][w])
+          if (set_partials[bank][index][w] == partial)
+            fresh = 0;
+      end while (!fresh);
+      return partial;
+    endfunction
+
+    // Every predictor set of both banks fills to eight entries, the two regions that learned zero above and six that
+    // learn their counts from lines hit that many times and flushed. Each region is then looked up at a default count
+    // of one and again at zero, so that an entry lost, moved, never allocated or with a bit of its count changed turns
+    // a bypass into an allocation or the other way round.
+    task automatic predictor_full_sets();
+      logic [26:0] tags [2][64][8][$];
+      logic [11:0] txn;
+
+      // tags 0 train, 1 and 2 probe, 3 to 5 probe again after a forced insert, 6 follows an update
+      for (int index = 0; index < 64; index++)
+        for (int bank = 0; bank < 2; bank++) begin
+          while (set_partials[bank][index].size() < 8)
+            set_partials[bank][index].push_back(fresh_partial(bank, index));
+          for (int way = 0; way < 8; way++)
+            region_tags(6'(index), set_partials[bank][index][way], 7, 3, tags[bank][index][way]);
+        end
+
+      // train ways 2 to 7: allocate, hit, then flush in way order
+      for (int way = 2; way < 8; way++)
+        for (int index = 0; index < 64; index++)
+          for (int bank = 0; bank < 2; bank++)
+            issue_simple(OPCODE_READ, line_address(tags[bank][index][way][0], bank, 4 * index + way / 2), txn);
+      drain();
+      for (int round = 0; round < 4; round++)
+        for (int index = 0; index < 64; index++)
+          for (int way = 2; way < 8; way++)
+            for (int bank = 0; bank < 2; bank++)
+              if (int'(learned_average(index, way)) > round)
+                issue_simple(OPCODE_READ, line_address(tags[bank][index][way][0], bank, 4 * index + way / 2), txn);
+      drain();
+      for (int way = 2; way < 8; way++)
+        for (int index = 0; index < 64; index++)
+          for (int bank = 0; bank < 2; bank++)
+            issue_simple(OPCODE_FLUSH, line_address(tags[bank][index][way][0], bank, 4 * index + way / 2), txn);
+      drain();
+
+      // probe every region at a default of one, then of zero
+      for (int phase = 0; phase < 2; phase++) begin
+        logic [2:0]  default_count;
+        logic [11:0] probe [2][64][8];
+        default_count = (phase == 0) ? 3'd1 : 3'd0;
+        set_control(4'h7, default_count);
+        for (int index = 0; index < 64; index++)
+          for (int way = 0; way < 8; way++)
+            for (int bank = 0; bank < 2; bank++) begin
+              probe[bank][index][way] = allocate_txn();
+              issue(make_request(OPCODE_READ, line_address(tags[bank][index][way][1 + phase], bank,
+                                                           (4 * index + way / 2 + 1 + phase) % 256),
+                                 probe[bank][index][way], 8'h7D));
+            end
+        drain();
+
+        for (int bank = 0; bank < 2; bank++)
+          for (int index = 0; index < 64; index++)
+            for (int way = 0; way < 8; way++) begin
+              string       what;
+              logic [2:0]  learned;
+              logic [11:0] again;
+              int          attempt;
+              learned = learned_average(index, way);
+              what = $sformatf("region of way %0d in predictor set %0d of bank %0d, learned %0d, default %0d", way,
+                               index, bank, learned, default_count);
+              again = probe[bank][index][way];
+              if (predicted_of[int'(again)] != learned)
+                fail($sformatf("bench error: the model predicts %0d for the %s", predicted_of[int'(again)], what));
+              if (learned != 3'd0) begin
+                expect_outcome(again, OUTCOME_ALLOCATE, what);
+                continue;
+              end
+              // a forced insert hides the prediction, so another line of the region is looked up
+              attempt = 0;
+              while (outcome_of[int'(again)] == OUTCOME_FORCED_INSERT && attempt < 3) begin
+                again = allocate_txn();
+                issue(make_request(OPCODE_READ, line_address(tags[bank][index][way][3 + attempt], bank,
+                                                             (4 * index + 3) % 256), again, 8'h7D));
+                drain();
+                attempt++;
+              end
+              expect_outcome(again, OUTCOME_BYPASS, what);
+            end
+      end
+
+      // A lookup of the first region behind the update that takes its entry. Ways 0 to 7 were touched in order, so
+      // the tree points at way 0, and the flush of a new region's line replaces the first region. The lookup is
+      // accepted one, three or five cycles after the flush, so it meets the update at its match, in the pending
+      // write or in the array.
+      set_control(4'h7, 3'd1);
+      for (int n = 0; n < 12; n++) begin
+        int          bank;
+        int          index;
+        int          gap;
+        logic [26:0] newcomer [$];
+        logic [11:0] lookup;
+        bank = n % 2;
+        index = 7 + 5 * n;
+        gap = 2 * ((n / 2) % 3);
+        region_tags(6'(index), fresh_partial(bank, index), 1, 0, newcomer);
+        make_resident(line_address(newcomer[0], bank, 4 * index), STATE_SHARED, txn);
+        expect_outcome(txn, OUTCOME_ALLOCATE, "line of a new region");
+        issue_simple(OPCODE_FLUSH, line_address(newcomer[0], bank, 4 * index), txn);
+        wait_cycles(gap);
+        lookup = allocate_txn();
+        issue(make_request(OPCODE_READ, line_address(tags[bank][index][0][6], bank, 4 * index + 2), lookup, 8'h7E));
+        drain();
+        if (predicted_of[int'(lookup)] != 3'd1)
+          fail($sformatf("bench error: the model predicts %0d for the replaced region", predicted_of[int'(lookup)]));
+        expect_outcome(lookup, OUTCOME_ALLOCATE,
+                       $sformatf("lookup %0d cycles behind the update that replaced its entry, set %0d of bank %0d",
+                                 gap + 1, index, bank));
+      end
     endtask
 
     // Every way of a set holds a line at key 8 (average 7, never hit) but three at key 5. In turn each way is hit up
