@@ -135,9 +135,12 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - serious
      - Two stored states: ``PENDING_MODIFIED`` (the write-back's data waits behind the fill, sent as the new command
        kind ``WRITE``) and ``PENDING_FLUSHED``. Fill done makes them ``MODIFIED`` and ``INVALID``, neither is a
-       victim, and a flushed line never matches.
+       victim, and a flushed line never matches. The message model then found that a ``WRITEBACK``'s own ``FILL``
+       also left dirty data behind ``FILL_PENDING``, so a ``FLUSH`` before its fill done lost it. Every
+       ``WRITEBACK`` now leaves its way ``PENDING_MODIFIED``.
      - bench run ``+test=pending``, which fails on the earlier RTL (write-back under fill answered ``PASS``), and the
-       message model
+       message model with line data (variants ``messages_writeback_passes`` and
+       ``messages_writeback_fill_pending`` stop on the two losses)
    * - R15
      - A ``READ`` evicts modified line A with a write-back, and a read of A two cycles later misses. Its memory read
        could overtake the write-back, still being read out of the array, and fetch the old A.

@@ -733,16 +733,23 @@ rate, the four-phase handshake) and has a watchdog.
        effect of each ``CTRL`` bit
 
 ``make model`` runs two Murphi models with Rumur outside CI (its C compiled with -O2 and -mcx16, idle fields
-undefined). The message model covers the mesh stop, the block and the sequencer at the smallest size at which requests
-collide: two banks of one set with two ways, two credits, a two-entry response FIFO, a one-entry fill FIFO and a short
-pipeline. Hit way and victim are free choices in it, and a message that a state does not expect is an error. It checks
-that every fill-pending way has exactly one fill on its way back, that credits are conserved, that responses of a set
-keep their order, that each command matches its response, that nothing is in flight during reset and the sweep, and
-that traffic drains. Three switches restore rejected choices (fill dones held by response space, a sequencer that keeps
-its fills over a reset, initial credits sharing a pulse with returned ones), and with any of them on the model must
-fail. The pipeline model follows one bank cycle by cycle, with its tables and only the stalls and forwarding stated
-here. A model that runs past five minutes is cut down, and this plan then says what it leaves out. Each
-counterexample becomes a directed case in the bench.
+undefined). The message model has the mesh stop, the block, the sequencer and memory, and a message that a state does
+not expect is an error. Its first run has two banks of one set with two ways, three credits, a three-entry response
+FIFO, a one-entry fill-done FIFO per bank, four edges from select to the output registers and one ``rst_n`` in
+mid-traffic, with hit way and victim as free choices. It checks that every pending way has exactly one fill on its way
+back, that credits are conserved, that responses of a set keep their order, that nothing is in flight during reset and
+the sweep, and that traffic drains. Two more runs carry line data through one set of one or two ways, with two
+credits, a two-entry response FIFO and two edges to the output registers. They follow the opcode tables and check that
+a ``READ`` never returns data older than the newest write-back ahead of it. Ten switches restore rejected choices
+(fill dones held by response space, a sequencer that keeps its fills over a reset, initial credits sharing a pulse
+with returned ones, ``resp_ready`` waiting for a credit, a memory read not held behind a write-back of its line,
+write-backs of one line reordered at memory, a ``WRITEBACK`` under fill passed through, a ``WRITEBACK`` fill that
+leaves its way ``FILL_PENDING``, and a ``FLUSH`` under fill ignored or made ``INVALID`` at once), and with any of them
+on the model must fail. The pipeline model follows one bank cycle by cycle, with its tables and only the stalls and
+forwarding stated here, in three runs of one set with two or three ways, three or four tags and one-bit counts, each
+without one group of features. Five switches remove a forward, let it cross sets or inject parity into a whole row,
+and each must fail. A run that goes past five minutes is cut down, and *Model checking* says what each run leaves
+out. Each counterexample becomes a directed case in the bench.
 
 Sign-off is ``signoff run signoff/llc_tag.toml`` in modes ``func`` and ``shift`` at corners SS, TT and FF. CI runs
 ``signoff run --only lock,design,bench``, ``signoff run --early`` on the placed design, the flow through global

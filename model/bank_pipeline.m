@@ -46,17 +46,18 @@ type
   lfsr_t: 1..3;
   insert_t: 0..INSERT_MAX;
 
-  line_t: enum { LINE_INVALID, LINE_SHARED, LINE_EXCLUSIVE, LINE_MODIFIED, LINE_FILL_PENDING, LINE_ERROR };
+  line_t: enum { LINE_INVALID, LINE_SHARED, LINE_EXCLUSIVE, LINE_MODIFIED,
+                 LINE_FILL_PENDING, LINE_PENDING_MODIFIED, LINE_PENDING_FLUSHED, LINE_ERROR };
   -- OP_OTHER stands for any op to a set whose tables are not kept here. It writes
   -- one way of its own set with an entry no tracked set can hold, so a wrong
   -- same-set forward shows up in the tracked set.
   kind_t: enum { OP_IDLE, OP_READ, OP_WRITEBACK, OP_FLUSH, OP_FILL, OP_ERROR, OP_OTHER };
-  command_t: enum { CMD_NONE, CMD_READ, CMD_FILL, CMD_PASS };
+  command_t: enum { CMD_NONE, CMD_READ, CMD_FILL, CMD_PASS, CMD_WRITE };
   event_t: enum { EVENT_NONE, EVENT_BYPASS, EVENT_FORCED_INSERT, EVENT_PASS_ALL_PENDING, EVENT_FILL, EVENT_FILL_DROP };
 
   -- Tag entry with its counts. Bad marks a stored parity that fails. Fields that
   -- cannot change an outcome are left undefined: all of a failed entry, and tag
-  -- and counts of an invalid one.
+  -- and counts of an invalid or flushed one.
   entry_t: record
     tag: tag_t;
     state: line_t;
@@ -185,6 +186,11 @@ begin
   return state = LINE_SHARED | state = LINE_EXCLUSIVE | state = LINE_MODIFIED;
 end;
 
+function is_pending(state: line_t): boolean;
+begin
+  return state = LINE_FILL_PENDING | state = LINE_PENDING_MODIFIED | state = LINE_PENDING_FLUSHED;
+end;
+
 function failed(entry: entry_t): boolean;
 begin
   return entry.bad | entry.state = LINE_ERROR;
@@ -195,7 +201,7 @@ begin
   if entry.bad then
     undefine entry;
     entry.bad := true;
-  elsif entry.state = LINE_INVALID then
+  elsif entry.state = LINE_INVALID | entry.state = LINE_PENDING_FLUSHED then
     undefine entry.tag;
     undefine entry.cur;
     undefine entry.avg;
@@ -204,19 +210,21 @@ end;
 
 function matches(entry: entry_t; tag: tag_t): boolean;
 begin
-  return !failed(entry) & (is_line(entry.state) | entry.state = LINE_FILL_PENDING) & entry.tag = tag;
-end;
-
-function key(entry: entry_t): 0..COUNT_MAX+1;
-begin
-  if failed(entry) | entry.state = LINE_INVALID then return 0; end;
-  if entry.avg > entry.cur then return 1 + entry.avg - entry.cur; end;
-  return 1;
+  return !failed(entry)
+    & (is_line(entry.state) | entry.state = LINE_FILL_PENDING | entry.state = LINE_PENDING_MODIFIED)
+    & entry.tag = tag;
 end;
 
 function candidate(entry: entry_t): boolean;
 begin
-  return failed(entry) | entry.state != LINE_FILL_PENDING;
+  return !failed(entry) & (entry.state = LINE_INVALID | is_line(entry.state));
+end;
+
+function key(entry: entry_t): 0..COUNT_MAX+1;
+begin
+  if entry.state = LINE_INVALID then return 0; end;
+  if entry.avg > entry.cur then return 1 + entry.avg - entry.cur; end;
+  return 1;
 end;
 
 function next_lfsr(value: lfsr_t): lfsr_t;
@@ -282,8 +290,15 @@ begin
   end;
 
   if op.kind = OP_FILL then
-    if !failed(row[op.way]) & row[op.way].state = LINE_FILL_PENDING & is_line(op.fill_state) then
-      row[op.way].state := op.fill_state;
+    if !failed(row[op.way]) & is_pending(row[op.way].state) & is_line(op.fill_state) then
+      switch row[op.way].state
+      case LINE_FILL_PENDING:
+        row[op.way].state := op.fill_state;
+      case LINE_PENDING_MODIFIED:
+        row[op.way].state := LINE_MODIFIED;
+      case LINE_PENDING_FLUSHED:
+        row[op.way].state := LINE_INVALID;
+      end;
       row[op.way].bad := op.inject;
       tidy(row[op.way]);
       writes := true;
@@ -324,37 +339,45 @@ begin
       way := h;
     case OP_WRITEBACK:
       outcome.command_way := h;
-      if row[h].state = LINE_FILL_PENDING then
-        outcome.command := CMD_PASS;
+      if is_pending(row[h].state) then
+        outcome.command := CMD_WRITE;
       else
         outcome.command := CMD_FILL;
-        row[h].state := LINE_FILL_PENDING;
-        row[h].cur := saturate(row[h].cur + 1);
-        row[h].bad := op.inject;
-        tidy(row[h]);
-        writes := true;
-        way := h;
       end;
+      row[h].state := LINE_PENDING_MODIFIED;
+      row[h].cur := saturate(row[h].cur + 1);
+      row[h].bad := op.inject;
+      tidy(row[h]);
+      writes := true;
+      way := h;
     case OP_FLUSH:
-      if row[h].state != LINE_FILL_PENDING then
-        if row[h].state = LINE_MODIFIED then
-          outcome.command := CMD_READ;
-          outcome.command_way := h;
-          outcome.writeback := true;
-        end;
-        if PREDICTOR_UPDATE then
-          update.busy := true;
-          update.tag := row[h].tag;
-          update.avg := row[h].avg;
-          update.cur := row[h].cur;
-        end;
-        row[h].state := LINE_INVALID;
-        row[h].bad := op.inject;
-        tidy(row[h]);
-        writes := true;
-        way := h;
+      if row[h].state = LINE_MODIFIED | row[h].state = LINE_PENDING_MODIFIED then
+        outcome.command := CMD_READ;
+        outcome.command_way := h;
+        outcome.writeback := true;
       end;
+      if PREDICTOR_UPDATE then
+        update.busy := true;
+        update.tag := row[h].tag;
+        update.avg := row[h].avg;
+        update.cur := row[h].cur;
+      end;
+      if is_pending(row[h].state) then
+        row[h].state := LINE_PENDING_FLUSHED;
+      else
+        row[h].state := LINE_INVALID;
+      end;
+      row[h].bad := op.inject;
+      tidy(row[h]);
+      writes := true;
+      way := h;
     end;
+    return;
+  end;
+
+  -- tag-error response: no good way matches in a set with a failed one
+  if outcome.parity_error then
+    outcome.state := LINE_ERROR;
     return;
   end;
 
@@ -405,22 +428,17 @@ begin
   outcome.way := v;
   outcome.command := CMD_FILL;
   outcome.command_way := v;
-  -- A failed victim sends no writeback, since its state bits cannot be trusted.
-  if failed(victim) then
-    outcome.state := LINE_INVALID;
-  else
-    outcome.state := victim.state;
-    outcome.writeback := victim.state = LINE_MODIFIED;
-    if victim.state != LINE_INVALID then outcome.tag := victim.tag; end;
-    if is_line(victim.state) & PREDICTOR_UPDATE then
-      update.busy := true;
-      update.tag := victim.tag;
-      update.avg := victim.avg;
-      update.cur := victim.cur;
-    end;
+  outcome.state := victim.state;
+  outcome.writeback := victim.state = LINE_MODIFIED;
+  if victim.state != LINE_INVALID then outcome.tag := victim.tag; end;
+  if is_line(victim.state) & PREDICTOR_UPDATE then
+    update.busy := true;
+    update.tag := victim.tag;
+    update.avg := victim.avg;
+    update.cur := victim.cur;
   end;
   row[v].tag := op.tag;
-  row[v].state := LINE_FILL_PENDING;
+  row[v].state := (op.kind = OP_WRITEBACK ? LINE_PENDING_MODIFIED : LINE_FILL_PENDING);
   row[v].bad := op.inject;
   row[v].cur := 0;
   row[v].avg := p;
@@ -812,3 +830,20 @@ cover "lookup reads a parity-failed way"
 
 cover "fill done dropped"
   decide.busy & decide.outcome.event = EVENT_FILL_DROP;
+
+cover "WRITEBACK hit under fill"
+  !WITH_WRITEBACK | (decide.busy & decide.outcome.command = CMD_WRITE);
+
+cover "FLUSH of a pending way"
+  !WITH_FLUSH | (decide.busy & decide.op.kind = OP_FLUSH & decide.outcome.hit & is_pending(decide.outcome.state));
+
+cover "fill done empties a flushed way"
+  !WITH_FLUSH
+  | (phase = 1 & compare.busy & compare.op.kind = OP_FILL & compare.op.fill_state != LINE_INVALID
+     & !failed(compare.row[compare.op.way]) & compare.row[compare.op.way].state = LINE_PENDING_FLUSHED);
+
+cover "tag-error response"
+  !PARITY_INJECT | (decide.busy & is_request(decide.op) & decide.outcome.state = LINE_ERROR);
+
+cover "hit beside a parity-failed way"
+  !PARITY_INJECT | (decide.busy & decide.outcome.hit & decide.outcome.parity_error);

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # usage: check.sh MODEL RUN EXPECT [CONSTANT=VALUE ...]
 # EXPECT is "pass", or an extended regular expression for the error the run must stop on.
+# MODEL_STEP=build only generates and compiles the verifier, MODEL_STEP=run only runs a
+# verifier built before, and without MODEL_STEP the script does both.
 set -euo pipefail
 
 model=$1
@@ -11,23 +13,35 @@ shift 3
 out=${MODEL_OUT:-build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_LIMIT:-300}
+step=${MODEL_STEP:-all}
 mkdir -p "$out"
 
 # constants of this run
-source_file=$out/$run.m
-cp "$model" "$source_file"
-for setting in "$@"; do
-  name=${setting%%=*}
-  value=${setting#*=}
-  if ! grep -q "^  $name: .*;" "$source_file"; then
-    echo "$run: no constant $name in $model" >&2
-    exit 1
-  fi
-  sed -i "s/^  $name: .*;/  $name: $value;/" "$source_file"
-done
+if [ "$step" != run ]; then
+  source_file=$out/$run.m
+  cp "$model" "$source_file"
+  for setting in "$@"; do
+    name=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -q "^  $name: .*;" "$source_file"; then
+      echo "$run: no constant $name in $model" >&2
+      exit 1
+    fi
+    sed -i "s/^  $name: .*;/  $name: $value;/" "$source_file"
+  done
 
-rumur --threads "$threads" --deadlock-detection stuck --output "$out/$run.c" "$source_file"
-cc -O2 -mcx16 -o "$out/$run" "$out/$run.c" -lpthread
+  # Packed states save memory that these sizes do not need, and cost about 15% of the run time.
+  rm -f "$out/$run"
+  rumur --threads "$threads" --deadlock-detection stuck --pack-state off --output "$out/$run.c" "$source_file"
+  cc -O2 -mcx16 -o "$out/$run" "$out/$run.c" -lpthread
+fi
+if [ "$step" = build ]; then
+  exit 0
+fi
+if [ ! -x "$out/$run" ]; then
+  echo "$run: FAIL, no verifier $out/$run" >&2
+  exit 1
+fi
 
 # The verifier exits 1 on an error, and timeout exits 124.
 status=0
