@@ -713,7 +713,8 @@ module llc_tb;
           else if (burst_state == BURST_COUNT)
             close_burst();
 
-          if (scan_out != 8'd0)
+          // The netlist's chains reach scan_out whenever scan_mode is 1, in capture too.
+          if (!scan_mode && scan_out != 8'd0)
             fail($sformatf("scan_out %02h outside scan test", scan_out));
 
           // commands before responses: a command never leaves after its response
