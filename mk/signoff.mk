@@ -2,6 +2,9 @@
 # hand-off views
 
 SIGNOFF_OUT = $(BUILD)/signoff/llc_tag
+SIGNOFF_JOBS ?= 12
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views
 
 .PHONY: cts route final signoff route-check
@@ -36,7 +39,7 @@ route-check:
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(BUILD)/signoff/steps.txt
-	@if signoff run signoff/llc_tag.toml --out $(SIGNOFF_OUT); then echo "signoff passed" >> $(BUILD)/signoff/steps.txt; \
+	@if signoff run signoff/llc_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then echo "signoff passed" >> $(BUILD)/signoff/steps.txt; \
 	else echo "signoff failed" >> $(BUILD)/signoff/steps.txt; fi
 	@for step in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(BUILD)/signoff/steps.txt; \
