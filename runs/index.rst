@@ -97,3 +97,44 @@ columns stay empty until a run reaches routing.
      - 313 router violations
      -
      - Detailed route stops in track assignment
+   * - ``base``
+     - 5fe3cd9
+     - global route (stopped in detailed route for the next RTL)
+     - +9.0
+     - 0
+     - +4.7
+     -
+     -
+     -
+     - Hold buffers after the clock tree
+   * - ``ro``, ``ro2``
+     - 2faebe3, 60df085, placement of 5fe3cd9
+     - clock tree, repaired
+     - +25.9, +56.5
+     - 0
+     - +3.5, +4.0
+     -
+     -
+     -
+     - Hold buffers after the clock tree
+   * - ``base``
+     - 8102376
+     - detailed route (stopped for the next RTL)
+     - +12.4 at global route
+     - 0
+     - +4.9 at global route
+     -
+     -
+     -
+     - (none, superseded by 6afbb2b)
+   * - ``base``
+     - 6afbb2b
+     - detailed route, 23 router violations after iteration 8 (not finished)
+     - +22.1 at global route
+     - 0
+     - +4.8 at global route
+     -
+     - 23 router violations
+     - 6,126 (global route)
+     - Full run of 6afbb2b, to detailed routing
+
