@@ -7,6 +7,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
+# The flow applies its dont-use list when it loads a stage; this session must do so itself, or repair picks RVT
+# buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(LLC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -10,9 +10,12 @@ file mkdir $out
 read_db $::env(VIEW_ODB)
 
 # cells and macros at this corner; macros have a typical view only
-foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_LVT_${corner}_nldm_*.lib*] {
-    read_liberty $lib
+# RVT comes too, since the SDC's port driver is an RVT buffer.
+foreach vt {LVT RVT} {
+  foreach pattern {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${corner}_nldm_*.lib*] {
+      read_liberty $lib
+    }
   }
 }
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
