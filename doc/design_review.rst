@@ -189,7 +189,8 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - open
      - The sequencer registers stand at the east edge with strong drivers. After the tree of run ``base`` the east
        port registers lie within +17.5 ps (SS) and -6.0 ps (FF) of the mean arrival, against 55 ps allowed.
-     - the flow's clock report of run ``base``; sign-off's port register skew check (not run yet)
+     - the flow's clock report of run ``base``; sign-off's ``clocks`` check, which passes on run ``base`` at
+       6afbb2b (east registers within +5.0 / -13.9 ps of the mean)
    * - Open
      - The VSS feed pads start 50 um from the die's corner, half a pitch after VDD's, so the west 45.6 um of the core
        has no VSS feed. With M6 straps of 0.288 um every 5.4 um, the plan's drop estimate for VSS is at least 23.5 mV
@@ -197,4 +198,5 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - serious
      - The VSS pads now start at the die's south-west corner, and pads that overhang the die edge count, so VSS has
        28 feed pins with a column on each side edge. The estimate is now at least 7.1 mV for VSS and 10.1 mV for VDD.
-     - sign-off's drop analysis at the workload's power (not run yet)
+     - sign-off's drop analysis of run ``base`` at 6afbb2b at the workload's 77.5 mW: 25.3 mV (3.62%) on VDD and
+       23.9 mV (3.42%) on VSS, over the 2.5% limit, worst at bank 0's predictor macros. Still open.

@@ -47,3 +47,8 @@ signoff: final
 	done
 	@cat $(BUILD)/signoff/steps.txt
 	@! grep -q ' failed$$' $(BUILD)/signoff/steps.txt
+
+# The routed picture in runs/ is drawn from the final GDS.
+.PHONY: routed-picture
+routed-picture: final
+	$(PYTHON_EXE) scripts/draw_gds.py $(FLOW_RESULTS)/6_final.gds runs/llc_tag_routed.png --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

@@ -129,12 +129,12 @@ columns stay empty until a run reaches routing.
      - (none, superseded by 6afbb2b)
    * - ``base``
      - 6afbb2b
-     - detailed route, 23 router violations after iteration 8 (not finished)
-     - +22.1 at global route
+     - GDS and full sign-off (SIGNOFF FAIL: hold, IR drop, scan_out port buffers)
+     - +18.4
      - 0
-     - +4.8 at global route
+     - -14.5 (func), -31.6 (shift)
      -
-     - 23 router violations
-     - 6,126 (global route)
-     - Full run of 6afbb2b, to detailed routing
+     - 0 router violations, DRC and LVS clean
+     - 6,126
+     - Full run of 6afbb2b with sign-off
 
