@@ -11,6 +11,12 @@ The picture shows the routed GDS of run `base` at 6afbb2b, M2 to M7 (`make route
 `scripts/draw_gds.py`): the SRAM band along the south edge under the M6 and M7 straps, the two compare channels
 between the tag macros, the four predictor macros above them and the shared logic in the north half.
 
+## RTL freeze
+
+The RTL is frozen at commit 6afbb2b, the RTL of the run below. The misses that sign-off lists are in the
+layout, the grid and the scan stitching, not in the RTL. Every later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
+
 ## Targets and results
 
 Figures come from run `base` of the RTL at commit 6afbb2b (after the second review of the plan): the flow's own
@@ -54,7 +60,6 @@ Open, each in `signoff/pending`:
 - `scan_out[7:0]` need a buffer between the `scan_mode` AND gate and the port.
 
 Also open:
-- The RTL is not frozen. 6afbb2b is the candidate, to be frozen once its routed sign-off passes.
 - The chain reorder can hang a long scan hop on a functional flop output (up to 237 um in this run). A version that
   follows the stitched serpentine and buffers long hops is on branch `scan-reorder-serpentine`, not yet routed.
 - The bench workload has not been run at `QUEUE_DEPTH` 8 and 24 by a project script (review row R9).
