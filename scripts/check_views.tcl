@@ -32,8 +32,11 @@ set output_ports {
 set output_load 10
 
 # Tolerance: the model's check arcs come from the same engine, netlist and parasitics and are written to 1e-5 ps,
-# so 1 ps covers rounding, the SPEF's included. Its clock-to-output tables are looked up at the external load
-# alone, so an output arc may also miss by what its own table adds over the output net's own capacitance.
+# so 1 ps covers rounding, the SPEF's included. An output pin of the model carries its net's own capacitance,
+# which the harness lumps onto the clock-to-output table, where the flat block has it spread along the wire: the
+# late arc may read later than flat by up to the table's rise over that capacitance, never earlier. The model has
+# late clock-to-output arcs only, so its early arc must not read later than flat, or a parent's hold check on
+# that output is optimistic.
 set rounding 1.0
 
 # Both sides get the same plain constraints: ideal clocks at the ports, no derate or uncertainty, ideal drivers,
@@ -86,7 +89,7 @@ proc measure {} {
 
 # cell libraries at TT, as the views were written
 proc read_cell_libraries {platform} {
-  foreach vt {LVT RVT} {
+  foreach vt {LVT RVT SLVT} {
     foreach pattern {AO INVBUF OA SIMPLE SEQ} {
       foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_TT_nldm_*.lib*] {
         read_liberty $lib
@@ -121,12 +124,15 @@ if {$side eq "flat"} {
   }
   constrain
 
-  # own capacitance of each output net, which the model's lookup leaves out
+  # own capacitance of each output net in fF: the net's total (in farads) less the port's load
   set scene [sta::cmd_scene]
   set file [open $out/flat_TT.txt w]
   foreach {port clock} $output_ports {
     set net [get_nets $port]
-    set own [$net capacitance $scene max]
+    set own [expr {[$net capacitance $scene max] * 1e15 - $output_load}]
+    if {$own <= 0} {
+      error "output net $port has no capacitance of its own ($own fF)"
+    }
     puts $file "$port own_capacitance $own"
   }
   foreach {port arc value} [measure] {
@@ -204,9 +210,14 @@ puts [format "%-14s %-20s %10s %10s %10s %10s" port arc model flat difference to
 foreach {port arc value} $model {
   set reference [dict get $flat "$port $arc"]
   set difference [expr {$value - $reference}]
-  set tolerance [expr {$rounding + abs([dict get $loaded "$port $arc"] - $value)}]
+  set low -$rounding
+  set high $rounding
+  if {$arc eq "clock_to_output_max"} {
+    set high [expr {$rounding + abs([dict get $loaded "$port $arc"] - $value)}]
+  }
+  set tolerance $high
   set verdict ""
-  if {abs($difference) > $tolerance} {
+  if {$difference < $low || $difference > $high} {
     set verdict FAIL
     incr failures
   }
