@@ -31,6 +31,7 @@ views-check:
 	mkdir -p $(VIEWS_CHECK_OUT)
 	VIEW_SIDE=flat VIEW_CHECK_OUT=$(VIEWS_CHECK_OUT) $(VIEWS_CHECK) > $(VIEWS_CHECK_OUT)/flat.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_OUT)/flat.log; exit 1; }
+	head -5 $(VIEWS_CHECK_OUT)/port_wires_TT.txt
 	VIEW_SIDE=model VIEW_CHECK_OUT=$(VIEWS_CHECK_OUT) $(VIEWS_CHECK) > $(VIEWS_CHECK_OUT)/model.log 2>&1; \
 	  status=$$?; sed -n '/^port /,$$p' $(VIEWS_CHECK_OUT)/model.log; \
 	  [ $$status -eq 0 ] || { grep -m1 Error $(VIEWS_CHECK_OUT)/model.log; exit 1; }

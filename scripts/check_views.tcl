@@ -140,6 +140,33 @@ if {$side eq "flat"} {
   }
   close $file
   puts "flat figures in $out/flat_TT.txt"
+
+  # Wire from each output's last cell to its port, which the model's clock-to-output tables leave out. Every
+  # output gets an output delay on its own clock, so that each has a path.
+  set wires {}
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set clock [expr {[string match reg_* $name] ? "reg_clk" : "clk"}]
+    set_output_delay 0 -clock $clock $port
+    set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if {$path eq ""} {
+      lappend wires [list $name none none]
+      continue
+    }
+    set points [get_property $path points]
+    set driver [get_property [lindex $points end-1] arrival]
+    set arrival [get_property [lindex $points end] arrival]
+    lappend wires [list $name [format %.2f [expr {$arrival - $driver}]] [get_full_name [get_property [lindex $points end-1] pin]]]
+  }
+  set file [open $out/port_wires_TT.txt w]
+  foreach wire [lsort -real -decreasing -index 1 [lsearch -all -inline -not -index 1 $wires none]] {
+    puts $file [join $wire " "]
+  }
+  foreach wire [lsearch -all -inline -index 1 $wires none] {
+    puts $file [join $wire " "]
+  }
+  close $file
+  puts "port wires, worst first, in $out/port_wires_TT.txt"
   exit 0
 }
 
