@@ -20,8 +20,8 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - Covered by
    * - R1
      - The mesh stop holds ``resp_ready`` low, which valid/ready allows for any time. Select stopped for response
-       space and fill dones were taken only at select, so at one fill done every two cycles to bank 0 its four-entry
-       FIFO overflowed about 12 cycles later, and the lost fill done left a way ``FILL_PENDING`` for good.
+       space, and fill dones were taken only at select. At one fill done every two cycles to bank 0 its four-entry
+       FIFO then overflowed about 12 cycles later, and the lost fill done left a way ``FILL_PENDING`` for good.
      - serious
      - The response-space stop holds back requests only. A fill done makes no response and no command, and always
        takes its bank's slot.
@@ -33,7 +33,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - serious
      - ``rst_n`` resets the slice's whole core domain, so the mesh stop and the sequencer drop their work in flight.
        ``fill_valid`` is ignored until the sweep ends, and a fill done for a way that is not ``FILL_PENDING`` is
-       dropped and counted, never written.
+       dropped and counted, not written.
      - bench runs ``+test=core_reset`` (reset in mid-traffic with fills outstanding, fill dones during the reset and
        the sweep ignored) and ``+test=errors`` (fill done to a way that is not pending)
    * - R3
@@ -49,7 +49,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        give a 52%, 3:2 core of 240 x 160 um. The 84 um macros also did not fit a south half of 80 um.
      - serious
      - Channels of 20 and 10 um, a band of 226.44 um along an 84 um south strip, side pins above the macros, and the
-       rule that the arrangement is redesigned, never the utilization, if the band does not fit.
+       rule that the arrangement is redesigned, not the utilization, if the band does not fit.
      - the floorplan check in CI on run ``base`` (61 of 61 items, core 243.1 x 161.7 um, 52.1% at the floorplan,
        8.33 um left at each end of the band)
    * - R5
@@ -64,7 +64,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        (+63.6 ps)
    * - R6
      - A region predicted zero has its 32nd line inserted with average 0. The line is hit once and evicted, and the
-       floored mean (0 + 1) / 2 writes 0 again, so a region reused once per residency stays bypassed.
+       floored mean (0 + 1) / 2 writes 0 again. A region reused once per residency therefore stays bypassed.
      - serious
      - The mean is rounded toward the current count, (a + c + (c > a)) >> 1, in the RTL and the reference model.
      - bench run ``+test=predictor`` (the region relearns to 1 and stops bypassing)
@@ -115,7 +115,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        time, after the reset, although it was acknowledged before it. The register then holds the written value where
        the reset value is due.
      - serious
-     - ``rst_n`` must be held low for at least 8 ``clk`` cycles, so the request level of an acknowledged access has
+     - ``rst_n`` must be held low for at least 8 ``clk`` cycles, so that the request level of an acknowledged access has
        fallen before the core's synchronizer leaves reset. *llc_tag interface* gives the outcome for each
        ``reg_clk`` cycle of an access.
      - bench run ``+test=reg_reset`` (accesses across ``rst_n``). It still holds ``rst_n`` low for 3 cycles there and
@@ -125,18 +125,18 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        forward select, predicted count, zero test and bypass choice then came ahead of the victim fields and the
        write data in the same cycle.
      - serious
-     - The lookup's match stage settles that update a cycle early against its own read data, so the predicted count
-       leaves a register through one mux. The update two operations ahead comes through the pending write register.
+     - The lookup's match stage settles that update a cycle early against its read data, and the predicted count
+       then leaves a register through one mux. The update two operations ahead comes through the pending write register.
      - bench run ``+test=predictor`` (a lookup right behind an update of its entry), and placed timing of run
        ``base`` (+63.6 ps, worst path in a bank's forward select)
    * - R14
      - A ``READ`` miss makes way 5 ``FILL_PENDING``, and an upper cache writes the line back before the fill done. The
-       write-back got ``PASS`` and the fill done then made the way clean with memory's older data, so a later read
-       hit returned stale data. A ``FLUSH`` of the pending line did nothing, and the fill done revived the line.
+       write-back got ``PASS`` and the fill done then made the way clean with memory's older data. A later read
+       hit then returned stale data. A ``FLUSH`` of the pending line did nothing, and the fill done revived the line.
      - serious
      - Two stored states: ``PENDING_MODIFIED`` (the write-back's data waits behind the fill, sent as the new command
        kind ``WRITE``) and ``PENDING_FLUSHED``. Fill done makes them ``MODIFIED`` and ``INVALID``, neither is a
-       victim, and a flushed line never matches. The message model then found that a ``WRITEBACK``'s own ``FILL``
+       victim, and a flushed line does not match. The message model then found that the ``FILL`` of a ``WRITEBACK``
        also left dirty data behind ``FILL_PENDING``, so a ``FLUSH`` before its fill done lost it. Every
        ``WRITEBACK`` now leaves its way ``PENDING_MODIFIED``.
      - bench run ``+test=pending``, which fails on the earlier RTL (write-back under fill answered ``PASS``), and the
@@ -146,22 +146,23 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - A ``READ`` evicts modified line A with a write-back, and a read of A two cycles later misses. Its memory read
        could overtake the write-back, still being read out of the array, and fetch the old A.
      - serious
-     - The slice keeps no record of the write-back, so the ordering is the mesh stop's duty: it holds a memory read of
-       a line until every earlier write-back of that line is ordered ahead of it (*llc_tag integration*).
+     - The slice keeps no record of the write-back, so the ordering is the mesh stop's duty. The mesh stop holds a
+       memory read of a line until every earlier write-back of that line is ordered ahead of it (*llc_tag integration
+       notes*).
      - message model, with a broken variant without the rule
    * - R16
      - A modified line's stored tag loses a bit. The way counted as invalid, was allocated over without a write-back,
        and the modified data was lost, with only a counter to show it.
      - serious
-     - A parity-failed way never matches, is never a victim and takes no fill done. A request that hits no good way
+     - A parity-failed way does not match, is not chosen as a victim and takes no fill done. A request that hits no good way
        of such a set gets the tag-error response, sends no command and changes nothing, and ``STATUS.TAG_PARITY`` is
        set. The initialization sweep clears the way.
      - bench run ``+test=errors`` (the parity-failed set), which fails on the earlier RTL (the failed way allocated)
    * - R17
-     - The ``shift`` mode held ``scan_en`` at 1, so no capture path was timed in any mode, among them the crossings
+     - The ``shift`` mode held ``scan_en`` at 1. No capture path was then timed in any mode, among them the crossings
        between the core and the register port, which run on ``clk`` in scan test.
      - serious
-     - ``shift`` holds only ``scan_mode``. The flow repairs hold in that mode in a session of its own after the clock
+     - ``shift`` holds only ``scan_mode``. The flow repairs hold in that mode in a separate OpenROAD run after the clock
        tree.
      - sign-off's slack check in ``shift``, and the flow's shift-mode report after the tree
    * - R18
@@ -177,12 +178,12 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        not kept, since the bench may not name signals inside the design.
    * - R19
      - A register master that was not reset kept ``reg_req`` high through ``reg_rst_n``. The port could not tell the
-       old access from a new one, so the write ran twice.
+       old access from a new one, and the write ran twice.
      - moderate
      - The register master resets with ``reg_rst_n`` and holds ``reg_req`` low while it is low, so a high
        ``reg_req`` after the release is always a new access.
      - bench run ``+test=reg_reset`` (a master that resets with the port, a new access right after the release
-       performed exactly once)
+       performed only once)
    * - R20
      - A 16 um pad on the VDD feed point at (25, 50) um covers the VSS straps at x = 21.6, 27.0 and 32.4 um, since M7
        straps now repeat every 5.4 um. A pad drawn in M7 there would short the rails.
@@ -190,7 +191,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - The pads lie above M7, outside the seven metal layers, and land on the straps of their own net only. No M7
        shape could be a pad, since the kit allows M7 no wider than 0.64 um. The plan and the integration notes say
        so.
-     - sign-off's ``grid`` and ``ir`` checks, which feed each rail at its own net's feed pins (run ``c1``: VSS
+     - sign-off's ``grid`` and ``ir`` checks, which feed each rail at its feed pins (run ``c1``: VSS
        within the limit, VDD open on one row between the tag band and the predictors)
    * - R21
      - The integration notes still gave the first grid's feed points, VSS at (50, 50) um among them, where the block
@@ -204,36 +205,36 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - moderate
      - Both resets are held high while the chains shift, and either may be pulsed in capture, where it acts through
        the bypassed synchronizers. ``shift`` times the pins as inputs.
-     - bench run ``+test=core_reset`` (a reset in capture); sign-off's slack check in ``shift``
+     - bench run ``+test=core_reset`` (a reset in capture) and sign-off's slack check in ``shift``
    * - R23
      - Run ``base`` at 6afbb2b missed removal at the register port's reset synchronizer by 37.3 ps with the branch
-       about 30 ps late. Balancing the branch's mean leaves about -7 ps, since the check also depends on that flop's
-       own arrival.
+       about 30 ps late. Balancing the branch's mean leaves about -7 ps, since the check also depends on the arrival
+       at that flop.
      - moderate
      - The hold ECO adds delay on the port's reset path where a removal miss remains after the tap is balanced.
      - sign-off's slack check (removal in ``shift``), met in run ``c1`` without the ECO's repair
    * - R24
-     - When the first tap falls back to the ``clk`` port's own net, which happens for a late branch, the trial
+     - When the first tap falls back to the net of the ``clk`` port itself, which happens for a late branch, the trial
        filter in ``flow/shift_repair.tcl`` found no driver arrival and stopped with a Tcl error, before any hold
        repair.
      - serious
      - A net driven by a port counts as arriving at 0.
      - the shift repair's log of each run (FLW-0951 and FLW-0952)
    * - R25
-     - A 10 ps hold margin in ``shift`` reached every core path too, about 831 endpoints, and the shift session
+     - A 10 ps hold margin in ``shift`` reached every core path too, about 831 endpoints, and the shift repair
        cannot see ``func`` setup, so its buffers could take a 1.111 ns path negative unseen until global routing.
      - moderate
-     - The shift repair keeps the 5 ps margin of ``func`` after the tree, so only paths to and from the mux branch
+     - The shift repair keeps the 5 ps margin of ``func`` after the tree, so that only paths to and from the mux branch
        take buffers, and the routed layout's misses in ``shift`` go to the hold ECO.
-     - the flow's setup report after global routing; sign-off's slack check
+     - the flow's setup report after global routing and sign-off's slack check
    * - R26
      - The hold ECO legalized its buffers without the predictor's row padding, so they could fill the room that the
        padding keeps beside the row flops, whose scan inputs are among the hold misses.
      - moderate
-     - The ECO sources ``flow/row_padding.tcl`` before it legalizes, as every other stage does.
+     - The ECO sources ``flow/row_padding.tcl`` before it legalizes, as the other stages do.
      - the ECO's router log
    * - R27
-     - The padding script and the scan reorder both used message IDs FLW-0960 and FLW-0961, in one session.
+     - The padding script and the scan reorder both used message IDs FLW-0960 and FLW-0961, in one OpenROAD run.
      - minor
      - The padding messages are FLW-0966 and FLW-0967.
      - the clock tree stage's log
@@ -244,7 +245,7 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - The plan gives 36%. The 30% limit applies to M6 and M7, and over the predictors M5 carries no signal pins.
      - the layout check
    * - R29
-     - The compare channels' tag buses share M5 to M7 with the straps (requirement item 8). With M7 straps every
+     - The compare channels' tag buses share M5 to M7 with the straps (a known risk in the statement of work). With M7 straps every
        5.4 um the free M7 tracks of a 20 um channel fall from about 275 to 238, and over a tag macro from 455 to 395.
      - moderate
      - The global-routing report must show no overflow before detailed routing starts, and the channels are read
@@ -254,16 +255,16 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - The plan counted the whole 2.5% for the block, but the drops of the block and the chip add.
      - moderate
      - The limit is the block's from its feed pins, and the integration notes give the block's measured drop so
-       that the chip can budget its own grid against it.
-     - sign-off's ``ir`` check; the integration notes
+       that the chip can budget its grid against it.
+     - sign-off's ``ir`` check and *llc_tag integration notes*
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
        exists.
      - open
-     - The sequencer registers stand at the east edge with strong drivers. After the tree of run ``base`` the east
+     - The sequencer registers are placed at the east edge with strong drivers. After the tree of run ``base`` the east
        port registers lie within +17.5 ps (SS) and -6.0 ps (FF) of the mean arrival, against 55 ps allowed.
-     - the flow's clock report of run ``base``; sign-off's ``clocks`` check, which passes on run ``base`` at
+     - the flow's clock report of run ``base`` and sign-off's ``clocks`` check, which passes on run ``base`` at
        6afbb2b (east registers within +5.0 / -13.9 ps of the mean)
    * - Open
      - The VSS feed pads start 50 um from the die's corner, half a pitch after VDD's, so the west 45.6 um of the core

@@ -6,7 +6,7 @@ The ``llc_tag`` block is the tag and replacement pipeline of one 512 KB, 16-way 
 holds the tags, coherence states and hit counts of the slice's 8192 lines, together with a hit-count predictor, and it
 tells the slice's data sequencer what to do with each line. The data arrays themselves live in the neighbouring
 block. The mesh stop sends requests over a credit channel and gets exactly one response for each. The data sequencer
-gets at most one command for each request and reports every completed fill. A register port on its own clock holds
+gets at most one command for each request and reports every completed fill. A register port on a separate clock holds
 the enables, the default count and the event counters.
 
 Everything a testbench can observe is specified here. How the block is built is described in *llc_tag
@@ -435,19 +435,19 @@ Response channel
 The response channel is valid/ready. A response is transferred at the rising edge at which ``resp_valid`` and
 ``resp_ready`` are both high. Once ``resp_valid`` is high it stays high, with every field stable, until the transfer.
 ``resp_ready`` may be high before a response is offered, and it may stay low for any number of cycles. It must
-never wait for ``req_credit``: with every credit in the queue and the FIFO full, no credit returns until a response
-leaves, so a mesh stop that held ``resp_ready`` for a credit would deadlock.
+not wait for ``req_credit``. With every credit in the queue and the FIFO full, no credit returns until a response
+leaves, and a mesh stop that held ``resp_ready`` for a credit would then deadlock.
 
 Responses wait in a FIFO of eight, whose head drives the ports. While the mesh stop holds ``resp_ready`` low, the
-banks stop selecting requests as soon as the FIFO could not take every request already in flight, so a response is
-never lost. The queue then stops returning credits, and the mesh stop's requests wait in the queue. Fill dones are
+banks stop selecting requests as soon as the FIFO could not take every request already in flight, and no response is
+lost. The queue then stops returning credits, and the mesh stop's requests wait in the queue. Fill dones are
 still taken, because they make no response.
 
 
 Command channel
 ===============
 
-The command channel is valid only. ``cmd_valid`` is high for exactly one cycle per command, the fields are meaningful
+The command channel is valid only. ``cmd_valid`` is high for a single cycle per command, the fields are meaningful
 only in that cycle, and the sequencer must take every command. At most one command is sent per cycle. ``cmd_set`` is
 the request's set index and ``cmd_src`` is its ``req_src``.
 
@@ -470,7 +470,7 @@ Latency is counted in rising edges of ``clk`` from the edge that accepts a reque
 its response on ``resp_*`` and its command on ``cmd_*``. Without contention the latency is 6. It is 7 when the request
 waits one cycle for its bank's select slot, because each bank selects at every other edge and the two banks take
 turns. Contention adds to this: an older request or a waiting fill done of the same bank, responses still queued
-ahead in the FIFO, and a full response FIFO. The command never waits for ``resp_ready`` once its request is selected.
+ahead in the FIFO, and a full response FIFO. The command does not wait for ``resp_ready`` once its request is selected.
 
 The following example has two requests to bank 0, accepted one cycle apart, with ``resp_ready`` high. Bank 0's
 select slots are the even edges here.
@@ -511,11 +511,11 @@ select slots are the even edges here.
      - response and command launched (latency 7)
 
 With set-interleaved traffic the block performs one lookup per cycle, and a single bank performs one every two
-cycles. Every fill done costs its bank one select slot.
+cycles. Each fill done costs its bank one select slot.
 
 Order is kept per set. Requests of one bank are selected oldest first, and a lookup sees the result of every lookup
-and fill done that its bank selected before it. Responses and commands leave in the order their lookups decide, so
-the responses and commands of one set leave in acceptance order. Between the two banks the order is free.
+and fill done that its bank selected before it. Responses and commands leave in the order their lookups decide.
+The responses and commands of one set therefore leave in acceptance order. Between the two banks the order is free.
 
 
 Lookup
@@ -523,14 +523,14 @@ Lookup
 
 A lookup compares the request tag with all 16 ways of its set. A way *matches* when it is not parity-failed, its state
 is ``SHARED``, ``EXCLUSIVE``, ``MODIFIED``, ``FILL_PENDING`` or ``PENDING_MODIFIED``, and its tag equals the request
-tag. A ``PENDING_FLUSHED`` way never matches, since its line is gone. The block never allocates a tag that matches, so
-at most one way matches. A set can hold a matching way and a ``PENDING_FLUSHED`` way with the same tag. In the tables below, h is the hit way and s its
+tag. A ``PENDING_FLUSHED`` way does not match, since its line is gone. The block does not allocate a tag that matches,
+so at most one way matches. A set can hold a matching way and a ``PENDING_FLUSHED`` way with the same tag. In the tables below, h is the hit way and s its
 state, and v is the victim way with its old state vs and old tag vt. The response always carries the request's
 ``req_txn``, and a command always carries its set index and ``req_src``.
 
 A request that misses in a set holding a parity-failed way gets the tag-error response (see Errors). Otherwise a miss
 of a ``READ`` or ``WRITEBACK`` steps the bank's LFSR and chooses a victim among the ways that are not pending (see
-Replacement and prediction). When every way is pending the request passes through.
+Replacement and prediction). When all ways are pending the request passes through.
 Otherwise the predictor gives the predicted count p. When p is 0 and ``CTRL.BYPASS_ENABLE`` is set, the bank's 5-bit
 insert counter steps, and the request is bypassed unless the counter was 31 before the step, in which case it is
 inserted anyway. The counter is 0 after reset, so the 32nd zero prediction of a bank after reset is inserted. When p
@@ -632,7 +632,7 @@ outstanding fill and any write queued behind it.
      - as ``READ``
 
 After a ``WRITEBACK`` hit the sequencer writes the data into the way and answers with a fill done, normally with
-``fill_state`` ``MODIFIED``. The way is ``PENDING_MODIFIED`` meanwhile, because the data is dirty from the start: a
+``fill_state`` ``MODIFIED``. The way is ``PENDING_MODIFIED`` meanwhile, because the data is dirty from the start. A
 ``FLUSH`` that comes before the fill done must write it back. On a hit under fill the data is written after the outstanding fill, without a fill done
 of its own, and that fill's done makes the line ``MODIFIED``.
 
@@ -722,7 +722,7 @@ until ``rst_n``. The same holds for a fill done lost at a full FIFO.
 
 An operation writes back only the rows that it changes: the row of the tag macro that holds the changed way, the
 count row, or both. In such a row the changed way gets its new value, with its parity recomputed, and every other way
-is written back as it was read. A ``READ`` hit changes only the current count, so it writes the count row and no tag
+is written back as it was read. A ``READ`` hit changes only the current count. It writes the count row and no tag
 row. A parity-failed way is therefore never rewritten, and stays failed until the initialization sweep.
 
 
@@ -734,11 +734,11 @@ Information Technology and Systems, 2020), sections 3.1 to 3.4. A line is alloca
 its region had in earlier residencies, the victim is the line with the fewest expected remaining hits, and a line
 predicted to get no hits bypasses the slice. We changed the following to fit one slice in hardware:
 
-* Each bank has its own predictor of 64 sets by 8 ways with a 13-bit partial tag folded from the line tag and tree
+* Each bank has a separate predictor of 64 sets by 8 ways with a 13-bit partial tag folded from the line tag and tree
   pseudo-LRU, in place of one predictor of 128 sets by 16 ways with 20-bit partial tags and LRU (section 3.1).
 * A predictor miss at lookup gives ``DEFAULT_COUNT`` and allocates nothing. Entries are allocated only when a line is
   evicted or flushed (sections 3.2.2 and 3.4).
-* The expected remaining hits are floored at zero, invalid ways go first, pending ways are never victims,
+* The expected remaining hits are floored at zero, invalid ways go first, pending ways are not victims,
   and ties go to a start position from an LFSR rather than a random choice (section 3.3).
 * The mean at eviction is rounded toward the current count, so that a region inserted at zero and reused once returns
   to one (section 3.4).
@@ -747,7 +747,7 @@ predicted to get no hits bypasses the slice. We changed the following to fit one
 Victim choice
 -------------
 
-Every way that is not pending is a candidate with a 4-bit key. (A set with a parity-failed way never chooses a
+Every way that is not pending is a candidate with a 4-bit key. (A set with a parity-failed way does not choose a
 victim, see Errors.) The key is 0 for an ``INVALID`` way, and 1 + max(avg - cur, 0) for a ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` way, where avg and cur
 are its average and current counts. The victim is a candidate with the least key. Among equal least keys it is the
 first way at or after the start position s = ``lfsr[3:0]``, counting upward modulo 16, where ``lfsr`` is the bank's
@@ -758,7 +758,7 @@ LFSR
 
 Each bank has an 8-bit Fibonacci LFSR with the polynomial x^8 + x^6 + x^5 + x^4 + 1, which is reset to 8'h01. A
 step computes ``{lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]}``, and the sequence repeats after 255 steps. The
-LFSR steps once on every miss of a ``READ`` or ``WRITEBACK``, bypassed and passed-through misses included, and never
+LFSR steps once on every miss of a ``READ`` or ``WRITEBACK``, bypassed and passed-through misses included, and not
 on a hit, a ``FLUSH``, a fill done or an error request. The victim sequence of a bank therefore depends only on the
 order of requests in that bank.
 
@@ -822,10 +822,10 @@ invalid entry if there is one, else the pseudo-LRU entry. Either way the pseudo-
 The pseudo-LRU bits b0 to b6 form a tree. b0 points to ways 0 to 3 when 0 and ways 4 to 7 when 1. b1 chooses within
 ways 0 to 3 and b2 within ways 4 to 7 (0 for the lower pair). b3, b4, b5 and b6 choose within the pairs 0-1, 2-3, 4-5
 and 6-7 (0 for the lower way). The pseudo-LRU entry is found by following the bits from b0. Touching way w sets the
-bits on its path to point away from it, so b0 becomes 1 for w < 4, and so on down the path. Reset clears every valid
-bit and every pseudo-LRU bit.
+bits on its path to point away from it, so b0 becomes 1 for w < 4, and so on down the path. Reset clears all valid
+and pseudo-LRU bits.
 
-Every lookup and update sees every earlier update of its bank, in the order in which the bank selected the requests.
+Each lookup and update sees all earlier updates of its bank, in the order in which the bank selected the requests.
 
 Worked example
 --------------
@@ -943,7 +943,7 @@ holds a valid entry with that partial tag, its average becomes (2 + 3 + 1) >> 1 
 and b6 to 1.
 
 The rounding matters for a region that the predictor has learned to bypass. Its 32nd zero prediction in the bank is
-inserted with average 0, so its key is 1 and it goes early. If it is hit once before that, the update gives
+inserted with average 0. Its key is then 1, and it goes early. If it is hit once before that, the update gives
 (0 + 1 + 1) >> 1 = 1, and the region's next misses are allocated again.
 
 
@@ -951,8 +951,8 @@ Registers
 =========
 
 Registers are 32 bits wide at byte addresses, word aligned. ``reg_addr[1:0]`` is ignored and ``reg_addr[15:2]`` is
-decoded in full. Unmapped addresses read 0, and writes to them and to ``ID`` are ignored. Every register lives in the
-core domain and is reset by ``rst_n`` alone.
+decoded in full. Unmapped addresses read 0, and writes to them and to ``ID`` are ignored. All registers are in the
+core domain and are reset by ``rst_n`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1085,7 @@ core domain and is reset by ``rst_n`` alone.
      - ``INIT_DONE``
      - the initialization sweep has finished (read only)
 
-``PARITY_INJECT`` never changes the other entries of a row, which are written back as read, and the initialization
+``PARITY_INJECT`` does not change the other entries of a row, which are written back as read, and the initialization
 sweep writes good parity whatever ``CTRL`` holds.
 
 Bits 0 to 2 of ``STATUS`` are sticky. Each is set by its event, whatever ``COUNT_ENABLE`` holds, and stays set until
@@ -1113,12 +1113,12 @@ Reset and initialization
 ========================
 
 ``rst_n`` resets the whole core domain of the slice. The mesh stop and the data sequencer reset with it and drop their
-own work in flight. ``rst_n`` must be held low for at least 8 cycles of ``clk``, which the register port needs (see
+work in flight. ``rst_n`` must be held low for at least 8 cycles of ``clk``, which the register port needs (see
 below), and ``reg_rst_n`` for at least three cycles of ``reg_clk``. A domain's clock must run during its reset. The
 core domain's flops take the reset at the third rising edge of ``clk`` at which ``rst_n`` is low, and the internal
 reset ends four edges after ``rst_n`` rises. The register port's side takes ``reg_rst_n`` at the third rising edge
-of ``reg_clk`` likewise. Until a domain takes its reset its logic runs on, so in the first two cycles of a reset a
-port may still make a transfer (see Ports during a reset) and a register access may still be performed, to be undone
+of ``reg_clk`` likewise. Until a domain takes its reset its logic runs on. In the first two cycles of a reset a
+port may therefore still make a transfer (see Ports during a reset) and a register access may still be performed, to be undone
 at the third edge.
 
 A core reset drops every request, fill done and response in flight, returns every register to its reset value and
@@ -1127,14 +1127,14 @@ tag 0, good parity, counts 0), one row per cycle, and clears its predictor. This
 cycles. When it ends, ``STATUS.INIT_DONE`` is set, fill dones are taken again, and the ``QUEUE_DEPTH`` initial credits
 follow, one per cycle. Fill dones are taken no later than the edge that launches the first credit.
 
-With ``scan_mode`` at 1 and ``scan_en`` at 0 (scan capture), the reset synchronizers are bypassed: the core domain is
-in reset exactly while ``rst_n`` is low, the register port's side while ``reg_rst_n`` is low, and the register port
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (scan capture), the reset synchronizers are bypassed. The core domain is
+then in reset while ``rst_n`` is low, the register port's side while ``reg_rst_n`` is low, and the register port
 runs on ``clk``. A core reset in this mode is followed by the same sweep and initial credits as in operation.
 
 Register access across a reset
 ------------------------------
 
-A ``reg_rst_n`` alone resets the register port's side in ``reg_clk`` and leaves the core domain and every register
+A ``reg_rst_n`` alone resets the register port's side in ``reg_clk`` and leaves the core domain and all registers
 unchanged. An access that had already been passed to the core completes there exactly once and is not acknowledged.
 The outcome depends on the cycle of the access in which ``reg_rst_n`` asserts.
 
@@ -1156,7 +1156,7 @@ The outcome depends on the cycle of the access in which ``reg_rst_n`` asserts.
      - performed and acknowledged before the reset
 
 The register master resets with ``reg_rst_n``. It drops its access and holds ``reg_req`` low while ``reg_rst_n`` is
-low, and so never sees an acknowledge raised in the first two cycles of the reset. After the reset the port takes a
+low, and so does not see an acknowledge raised in the first two cycles of the reset. After the reset the port takes a
 new ``reg_req`` once the core side is idle, and a ``reg_req`` that is high then is always a new access. A master that
 held ``reg_req`` through the reset would have its access performed a second time.
 
@@ -1271,7 +1271,7 @@ when selected and takes a lookup slot. It reads and writes no array, steps neith
 sends no command, and is not counted in ``LOOKUPS``. Its response has ``resp_state`` ``ERROR``, ``resp_way`` 0,
 ``resp_tag`` 0, ``resp_bypass`` 0, the received ``resp_txn``, and ``resp_hit`` 0. When ``req_parity[0]`` fails the
 transaction ID itself is in doubt, so ``resp_hit`` is 1 as a fatal mark and ``STATUS.FATAL`` is set. The mesh stop
-treats that answer as a link error that needs ``rst_n``. Fill dones and error requests are never counted in
+treats that answer as a link error that needs ``rst_n``. Fill dones and error requests are not counted in
 ``TAG_PARITY_ERRORS``.
 
 A stored tag entry with bad parity can no longer be trusted with its tag or its state, and it may hold the only record
@@ -1321,7 +1321,7 @@ Requests and fill dones that share a set, a way, a FIFO or a register are resolv
      - If the ``FLUSH`` goes first the way becomes ``PENDING_FLUSHED`` and the fill done empties it. If it goes second
        it removes the filled line. Either way the line is gone once both are done.
    * - Two fill dones to one bank
-     - Applied in arrival order, one per select slot. They can never arrive in the same cycle. If both name the same
+     - Applied in arrival order, one per select slot. They cannot arrive in the same cycle. If both name the same
        way, the first applies and the second is dropped and counted in ``FILL_DROPS``.
    * - A fill done that arrives at a full FIFO at the edge at which its bank takes one out
      - Dropped and counted in ``FILL_OVERFLOWS``, because fullness is judged on the FIFO before the edge.

@@ -8,7 +8,7 @@ credits, responses, commands and fill dones, one rule per clock edge, and any me
 state does not expect stops the run. The bank pipeline model (``model/bank_pipeline.m``) runs
 one bank edge by edge with its tag, state, count and predictor tables, the read and write slots
 and every forward the pipeline has, and it checks each op at its write edge against the same
-op applied on its own to tables that have seen every earlier op in select order.
+op applied alone to tables that have seen all earlier ops in select order.
 
 The message model runs in two forms. Without line data a lookup's outcome is a free choice
 between no change and a new fill-pending way, which is all that credits, order, fill ownership
@@ -19,8 +19,8 @@ left free, and the sequencer and memory move the versions. The sequencer runs it
 order, ``PASS`` included. It reads a way out to the requester or to memory, fills a way from
 memory or with written-back data, writes a pending way (``WRITE``) and, for a ``PASS``, moves
 data between the requester and memory. Memory applies write-backs from one queue in order but
-serves a read at once from what it holds, so a read could overtake a queued write-back of its
-own line. The mesh stop and the sequencer therefore hold a memory read of a line while a
+serves a read at once from what it holds, so a read could overtake a queued write-back of the
+same line. The mesh stop and the sequencer therefore hold a memory read of a line while a
 write-back of that line from an earlier command is still queued.
 
 For example, a ``MODIFIED`` line X in the only way of a set is evicted by a ``READ`` of Y. The
@@ -37,7 +37,7 @@ Both models follow the lookup and fill-done tables of *llc_tag interface*. Every
 ``WRITE``, or misses and allocates with ``FILL``. A ``FLUSH`` of a pending way makes it
 ``PENDING_FLUSHED``, with a ``READ`` and ``cmd_writeback`` 1 when the way was
 ``PENDING_MODIFIED``, and the fill done then empties it. The bank model also has parity-failed
-ways that never match, are never victims and refuse fill dones, and a request that no good
+ways that do not match, are not victims and refuse fill dones, and a request that no good
 way matches in a set with a parity-failed way gets the tag-error response.
 
 No single size with every feature finishes within five minutes, so we run the bank model three
@@ -45,7 +45,7 @@ times and the message model with line data twice, each with a different size. ``
 stops a run after 300 s and fails it, and a run also fails when one of its cover points (two
 requests to one set outstanding, a fill done waiting behind a full response FIFO, each forward
 path taken, a memory read held behind a write-back of its line, a ``WRITEBACK``'s fill flushed
-before its fill done, and so on) is never reached. ``make model`` first compiles the verifiers
+before its fill done, and so on) is not reached. ``make model`` first compiles the verifiers
 four at a time with one thread each, then runs them one after another on four threads.
 
 
@@ -59,7 +59,7 @@ lets every run report and then fails if any of them failed. The figures below ar
 minutes in all, 1.3 of them compiling. The machine was shared with other jobs, and its load
 average over the run lay between 11 and 20 on 15 cores. The times vary with that load, but
 the state counts of the design runs do not. A variant run stops at the first error that one of
-its four threads finds, so its state count and its trace can change from one run to the next.
+its four threads finds. Its state count and its trace can therefore change from one run to the next.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -86,7 +86,7 @@ its four threads finds, so its state count and its trace can change from one run
        command fields, the register port and ``reg_rst_n``, and the fatal mark (the reset
        that follows it is covered by the reset rule).
    * - ``messages_data_one_way``
-     - As ``messages``, plus a ``READ`` returns its own line and no older version than the
+     - As ``messages``, plus a ``READ`` returns the line it asked for and no older version than the
        newest ``WRITEBACK`` ahead of it, and a flushed pending way gets no line from its
        fill. ``MODIFIED`` lines are evicted by a ``READ`` of another tag and read again
        through ``FILL`` and ``PASS``, and a ``WRITEBACK``'s fill is flushed before its fill
@@ -149,7 +149,7 @@ predictor mean equals the current count), the five-bit insert counter (one bit h
 eight-bit LFSR (a two-bit one of period 3), ``EXCLUSIVE`` fills (they behave as ``SHARED``),
 register writes in mid-traffic (``CTRL`` and ``DEFAULT_COUNT`` are fixed) and the event
 counters (events are compared per op instead). Two tracked sets, and three ways with parity
-injection, did not finish within five minutes, so the other set is reduced to writes of a
+injection, did not finish within five minutes. The other set is therefore reduced to writes of a
 marker entry. The tags and counts of a ``PENDING_FLUSHED`` way are not compared, because no
 later outcome depends on them.
 
@@ -271,7 +271,7 @@ state:
 * Credits return through a count of owed credits, loaded with the queue depth when the sweep
   ends and raised at every select, which sends one ``req_credit`` pulse a cycle while it is
   not zero.
-* The mesh stop never makes ``resp_ready`` wait for a credit.
+* The mesh stop does not make ``resp_ready`` wait for a credit.
 * The sequencer resets with ``rst_n`` and drops the fills it holds.
 * The sequencer carries out the commands of a set in the order received, ``PASS`` included,
   and write-backs of one line reach memory in that order. ``messages_writes_reorder`` shows

@@ -70,9 +70,9 @@ Pipeline
 ========
 
 Each bank owns the select slot at every other edge. Each bank has a slot flop that toggles every cycle, and reset
-starts the two in opposite states, so the banks take turns. A bank reads its tag and count macros in the cycle after
-its select slot and writes them back four edges after selection, which falls on its own parity again. Reads and
-writes of one bank's single-port macros therefore never meet, and set-interleaved traffic gets one lookup per cycle.
+starts the two in opposite states. The banks therefore take turns. A bank reads its tag and count macros in the cycle after
+its select slot and writes them back four edges after selection, which falls on the same parity again. Reads and
+writes of one bank's single-port macros therefore do not collide, and set-interleaved traffic gets one lookup per cycle.
 Edges count from acceptance.
 
 .. list-table::
@@ -108,13 +108,13 @@ Edges count from acceptance.
      - write, out
      - tag and count rows formed and written, response FIFO and command register loaded
 
-The pipeline meets the latency limit of seven cycles with nothing to spare, so an added stage would need a queue
+The pipeline meets the latency limit of seven cycles with nothing to spare. An added stage would need a queue
 bypass from the input register straight to select.
 
 The write of operation N lands at edge 6, while operation N+1 of the same bank has already read at N's edge 5. When
 N+1 is to the same set and N changed a way, N+1's compare stage replaces that one way (tag, state, parity and counts)
-with N's write data before anything else looks at it. N's decide stage registers which way that is, so the override
-is a 2:1 select per way in front of the compare logic. Only this one operation is forwarded, because N+2 reads after
+with N's write data before anything else looks at it. N's decide stage registers which way that is, and the override
+is then a 2:1 select per way in front of the compare logic. Only this one operation is forwarded, because N+2 reads after
 N's write. Take two ``READ`` misses to one line, back to back in a bank. N allocates way 5 and writes it
 ``FILL_PENDING`` at edge 6, while N+1 read the old way 5 at edge 5. N+1's compare stage takes way 5 from N's write
 data, finds the tag, and answers a hit under fill.
@@ -126,7 +126,7 @@ the LFSR position, and one-hot selects of the hit or victim way's fields. The de
 entry, its counts and which way changed. The row to write back is formed in the write cycle from them and from the
 compare registers, which still hold N's row then, because the bank's next compare loads two edges later.
 
-A fill done runs through the same stages. It is never held back by response space, because it makes no response and
+A fill done runs through the same stages. It is not held back by response space, because it makes no response and
 no command. It costs its bank one slot.
 
 Predictor pipeline
@@ -145,19 +145,19 @@ contents, because no write to the set lands in between. That match stage therefo
 lookup's data in the same cycle. An update that hits the lookup's entry gives it the new mean, an update that
 allocates the lookup's partial tag gives its current count, and an allocation over the entry that the lookup matched
 turns the lookup into a miss. This same-entry path is the predictor's one-cycle loop. Settling it at the match stage,
-a cycle before decide, keeps it out of the decide stage. The valid and pseudo-LRU flops change with the match, so an
-update sees every earlier one of its bank.
+a cycle before decide, keeps it out of the decide stage. The valid and pseudo-LRU flops change with the match. An
+update therefore sees all earlier updates of its bank.
 
 Queue and credits
 -----------------
 
 The request queue is one pool of ``QUEUE_DEPTH`` entries shared by the banks. An age matrix holds one bit for each
-pair of entries, and the oldest valid entry of each bank is registered as a one-hot select, so an entry written at one
-edge can be selected at the next and a head is an AND-OR of the entries. An entry returns its credit when it is
+pair of entries, and the oldest valid entry of each bank is registered as a one-hot select. An entry written at one
+edge can then be selected at the next, and a head is an AND-OR of the entries. An entry returns its credit when it is
 selected. After the sweep a count holds the ``QUEUE_DEPTH`` initial credits and sends one a cycle. A selected entry's
-credit is sent in the next cycle, and in that cycle the owed credit waits, so two credits never share a pulse. The
+credit is sent in the next cycle, and in that cycle the owed credit waits. Two credits therefore never share a pulse. The
 credit loop (select, credit pulse, the mesh stop's next request, input register, queue, select) takes about five
-cycles, so even the smallest queue of 8 sustains one lookup per cycle. The queue depth changes only the size, not the
+cycles. Even the smallest queue of 8 therefore sustains one lookup per cycle. The queue depth changes only the size, not the
 throughput.
 
 Response backpressure
@@ -190,7 +190,7 @@ Clocks, resets and modes
      - ``scan_mode`` = 1, ``scan_en`` free
 
 The ``shift`` mode leaves ``scan_en`` free, so that it times scan capture as well as scan shift. In capture the
-register port's flops run on ``clk`` too, so the paths between them and the core (the crossings of ``func``) get a hold
+register port's flops run on ``clk`` too, and the paths between them and the core (the crossings of ``func``) get a hold
 check there. A mode that held ``scan_en`` at 1 would check no capture path at all.
 
 .. list-table::
@@ -207,26 +207,26 @@ check there. A mode that held ``scan_en`` at 1 would check no capture path at al
        asynchronous one.
    * - ``reg_rst_n``
      - ``reg_clk``
-     - its own ``reset_sync``, likewise bypassed by ``scan_mode``
+     - a separate ``reset_sync``, likewise bypassed by ``scan_mode``
 
 The synchronous resets and the reset term of every clock gate's enable come from the second of the two flops behind
-the synchronizer. The synchronizer's own output falls as soon as the pin does, at any point in the cycle, and logic
+the synchronizer. The synchronizer's output falls as soon as the pin does, at any point in the cycle, and logic
 that sampled it directly would take the reset at one edge in some flops and one edge later in others. A register
 write that meets ``reg_rst_n`` that way could raise the crossing's request level while some holding flops keep old
 bits. The two flops make the assertion synchronous too, at the cost of two more cycles of reset latency.
 
 The register port's crossings run through ``sync_2ff`` synchronizers. A request level goes from ``reg_clk`` into the
 core, and a done level comes back. The address, data and write flag wait in ``reg_clk`` flops with no reset. When the
-synchronized request level rises, the core copies them into ``clk`` flops, one cycle before the access is performed,
-so every crossing runs from one flop to one flop and the register decode stays in the core domain. The read data
+synchronized request level rises, the core copies them into ``clk`` flops, one cycle before the access is performed.
+Every crossing thus runs from one flop to one flop, and the register decode stays in the core domain. The read data
 waits in ``clk`` flops with no reset. Each holding flop is sampled only when a synchronized level qualifies it, and
 each crossing is bounded by ``set_max_delay`` of 1.0 ns. The holding flops have no reset so that a reset on one side
-never changes fields that the other side is sampling.
+does not change fields that the other side is sampling.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles because of this crossing. A core reset leaves the
 ``reg_clk`` side's request level high until the done level of an access performed before the reset reaches it, at
 most 16 ns after the request was taken. The core's request synchronizer samples again no earlier than five ``clk``
-edges after ``rst_n`` rises, so with 8 cycles of reset that is at least 13.3 ns after ``rst_n`` asserted, and by then
+edges after ``rst_n`` rises. With 8 cycles of reset that is at least 13.3 ns after ``rst_n`` asserted, and by then
 the request level of an acknowledged access has fallen. With a shorter reset the core could see the old request level
 and perform an access a second time after it was acknowledged. *llc_tag interface*, section Register access across a
 reset, gives the outcomes.
@@ -237,20 +237,20 @@ Clock gating and test
 Clock gates (``clock_gate``, the kit's ``ICGx1`` with its test enable on ``scan_en``) stand in front of the queue
 entries, the fill and response FIFO slots, the lookup registers and the counters. The enable of every gate includes
 the synchronous reset, so gated flops see their reset edge. ``clk`` enters at the north centre. The macros' clock pins
-hang on the register tree, and the input and output registers of every budgeted port stand at their edge.
+hang on the register tree, and the input and output registers of each budgeted port are placed at their edge.
 
 Scan uses eight chains that shift at 100 MHz in mode ``shift``. A flow script replaces flops with scan flops after
 synthesis and stitches the chains by location after global placement. No chain ends on a synchronizer's first stage.
-In ``scan_mode`` the reset synchronizers are bypassed, so the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
+In ``scan_mode`` the reset synchronizers are bypassed, and the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
 the register port's flops take ``clk`` through the test clock mux (``clock_mux``). All chains thus run on one clock and
-need no lockup latches. The kit has no mux cell, so ``clock_mux`` is an ``AO22x2`` with an ``INVx1`` that drives its
-functional select. The RTL declares the scan ports and ties ``scan_out`` low. The stitching drives each
-``scan_out`` from its chain's last flop through an ``AND2x2`` with ``scan_mode`` and a ``BUFx4`` at the port, so
-``scan_out`` stays low outside scan test in the netlist as in the RTL, and the gate never drives the tester's load.
+need no lockup latches. ``clock_mux`` is an ``AO22x2`` with an ``INVx1`` that drives its
+functional select, because the kit has no mux cell. The RTL declares the scan ports and ties ``scan_out`` low. The stitching drives each
+``scan_out`` from its chain's last flop through an ``AND2x2`` with ``scan_mode`` and a ``BUFx4`` at the port.
+``scan_out`` thus stays low outside scan test in the netlist as in the RTL, and the buffer, not the gate, drives the tester's load.
 
 In ``shift`` the register port's flops form a branch of the ``clk`` tree behind the mux, and every chain hop and
 capture path between them and the core crosses from one branch to the other. The tree builder sees only ``func``,
-where the mux passes ``reg_clk``, so the mux's ``clk`` input is taken off the tree for the build and hung back on it
+where the mux passes ``reg_clk``. The mux's ``clk`` input is therefore taken off the tree for the build and hung back on it
 afterwards. After the tree, ``flow/cts_repair.tcl`` puts it on the tree net whose arrival, plus the mux and the
 ``reg_clk`` tree behind it, comes nearest the core's mean arrival at SS. ``flow/shift_repair.tcl`` then times
 ``shift`` itself, with propagated clocks. It tries the tree nets near the mux whose arrival could bring the branch's
@@ -265,12 +265,12 @@ misses. With propagated clocks the same clocked database reads a branch offset o
 the tap that the first step chose.
 
 The tester holds ``rst_n`` and ``reg_rst_n`` high while the chains shift. In capture (``scan_mode`` 1, ``scan_en``
-0) it may pulse either one, as *llc_tag interface* specifies. The synchronizers are then bypassed, so the pin acts
-on every flop of its domain through the synchronous reset logic, and ``shift`` times it as an input with the shift
-budget. The synchronizers' own flops still see the raw pin at their asynchronous inputs, and their removal check is
+0) it may pulse either one, as *llc_tag interface* specifies. The synchronizers are then bypassed, and the pin acts
+on all flops of its domain through the synchronous reset logic, and ``shift`` times it as an input with the shift
+budget. The synchronizer flops themselves still see the raw pin at their asynchronous inputs, and their removal check is
 timed against the mux branch's clock. In run ``base`` at 6afbb2b the branch arrived about 30 ps late and the check
 missed by 37.3 ps at SS. The balanced tap takes the branch's lateness out, but the check also depends on the
-synchronizer flop's own arrival, so the hold ECO adds delay on the port's reset path where a miss remains.
+arrival at the synchronizer flop itself, so the hold ECO adds delay on the port's reset path where a miss remains.
 
 
 Memories
@@ -301,8 +301,8 @@ Memories
      - 8.36 x 28.0
      - 1R1W
 
-Every pin of these macros is on the macro's left edge on M4, and the macros block M1 to M4. Their supply pins are M4
-stripes across the macro. Their Liberty views are typical only, so they carry a 10% derate, and every figure that rests
+All pins of these macros are on the macro's left edge on M4, and the macros block M1 to M4. Their supply pins are M4
+stripes across the macro. Their Liberty views are typical only. They therefore carry a 10% derate, and any figure that rests
 on them is an estimate. The shipped model of ``fakeregfile_64x64`` has the wrong ports, so we use our own simulation
 model. The wrappers ``sram_tag``, ``sram_count`` and ``sram_pred`` are the only modules that name the macros.
 
@@ -339,12 +339,12 @@ figure. The positions below are those of run ``base``.
 Macro band
 ----------
 
-The macros form one band along the south edge, 84 um high, with every tag and count macro flush with the south edge
+The macros form one band along the south edge, 84 um high, with all tag and count macros flush with the south edge
 of the core. From west to east the band holds bank 0's count macro, a count channel, bank 0's two tag macros facing
 each other across a compare channel, and then bank 1 in mirror image. Bank 0's and bank 1's inner tag macros abut at
-the centre, on their sides without pins. Each compare channel holds its bank's way compare and compare-stage flops, so
-the 512-bit read buses and the 512-bit write buses never leave it. Each count channel holds its bank's count logic.
-Every macro has a 1 um halo, and the pin sides face their channels.
+the centre, on their sides without pins. Each compare channel holds its bank's way compare and compare-stage flops, and
+the 512-bit read buses and the 512-bit write buses stay inside it. Each count channel holds its bank's count logic.
+Each macro has a 1 um halo, and the pin sides face their channels.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ Every macro has a 1 um halo, and the pin sides face their channels.
 The band is centred on the core and leaves 8.33 um at each end of the 243.11 um core of run ``base``. It fits as long
 as the core holds the band and a halo at each end, 228.44 um, that is, while the cells take at least 228.44² / 1.5 x
 0.52 - 14,917 = 3,174 um². A larger design only widens the core. If the band does not fit, the arrangement is
-redesigned, never the utilization.
+redesigned, not the utilization.
 
 Positions are in core coordinates, from the south-west corner of the core. Orientation ``MY`` mirrors a macro so that
 its pins face east.
@@ -455,7 +455,7 @@ command register in the east.
 Pins
 ----
 
-Side pins start 2 um above the top of the predictor macros, and every pin keeps 5 um from the die's corners. In die
+Side pins start 2 um above the top of the predictor macros, and all pins keep 5 um from the die's corners. In die
 coordinates of run ``base`` the west and east pins lie between 118.2 and 161.1 um.
 
 .. list-table::
@@ -495,7 +495,7 @@ Power grid
 Structure
 ---------
 
-The grid is built by ``flow/pdn.tcl``. On every strap layer a VDD strap and a VSS strap run as a pair, at the spacing in
+The grid is built by ``flow/pdn.tcl``. On each strap layer a VDD strap and a VSS strap run as a pair, at the spacing in
 the table, and the pair repeats at the pitch.
 
 .. list-table::
@@ -546,7 +546,7 @@ the table, and the pair repeats at the pitch.
      - 23.7%
 
 Stacked vias join the rails to M5 at every crossing, and M5 to M6 and M6 to M7 likewise. V6 uses a cut pitch of
-0.078 um, because at the generator's default pitch its cuts stand 34 nm apart where the kit's rules want 45 nm.
+0.078 um, because at the generator's default pitch its cuts are 34 nm apart where the kit's rules want 45 nm.
 
 Each rail is fed on M7 from 16 um pads at a 50 um pitch, in a checkerboard of the two nets. VDD pads are centred at
 (25 + 50i, 50j) um from the die's south-west corner and VSS pads at (50i, 25 + 50j). A pad that overhangs the die
@@ -582,7 +582,7 @@ Three parts of the path carry that current, and each is widened where the curren
 
 * Into the macro. A predictor's current enters through its 18 M4 supply pins per net, and at a 5.4 um pitch only one
   or two M5 straps of each net cross its 8.36 um width. The current then crowds into those straps and their few
-  V4 cuts. At a 1.08 um pitch every net has seven or eight straps over the macro, so each strap and cut carries a
+  V4 cuts. At a 1.08 um pitch each net has seven or eight straps over the macro, and each strap and cut carries a
   quarter of the current or less. The pitch applies over the four predictor macros only, where no signal routes on
   M4 or below. Counted like the other layers, with the minimum spacing on each side, it blocks 8 of 22.5 M5 tracks
   there (36%).
@@ -593,8 +593,8 @@ Three parts of the path carry that current, and each is widened where the curren
   its north strip, 31 um deep, was fed from one side. The checkerboard puts VDD pads on the south edge and VSS pads
   on the west and east edges, and each net gets about the same count.
 
-The sign-off drop check extracts parasitics for its power figure, so it cannot judge a placed or clocked database.
-We compared the grids with OpenROAD's own drop analysis on the clocked database of 6afbb2b's flow instead, with the
+The sign-off drop check cannot judge a placed or clocked database, because it extracts parasitics for its power figure.
+We compared the grids with OpenROAD's drop analysis on the clocked database of 6afbb2b's flow instead, with the
 macro power above and the cells at a default activity (87 mW in all). On the first grid it read 6.47% on VDD at
 the predictor macros, 1.79 times sign-off's figure for the same grid. Each change above took its share off.
 
@@ -626,7 +626,7 @@ the predictor macros, 1.79 times sign-off's figure for the same grid. Each chang
 Scaled by the same 1.79, the final grid comes to about 2.0% at sign-off, within 17.5 mV with some margin. The
 comparison overstates the cells' share, since it gives the cells 24 mW where sign-off measured 12 mW.
 
-Sign-off of run ``c1`` bore this out everywhere but on one row: at the predictor macros VDD read 1.93% and VSS
+Sign-off of run ``c1`` bore this out everywhere but on one row. At the predictor macros VDD read 1.93% and VSS
 2.03%, but the VDD rail at y = 87.21 um, in the 2 um between the tag band and the predictors, read up to 4.80% over
 the outer tag macros. That strip lies in the macro grids' halos, where the core grid has no M5 strap, so its rail is
 fed from its ends. Rows now stop 2 um from a macro in y (``MACRO_ROWS_HALO_Y``), which leaves no row in the strip.
@@ -639,9 +639,9 @@ the installed kit. It removes M8 and M9 with their vias V7, V8 and V9 from the t
 RC setup, the OpenRCX rules and the KLayout layer map, and changes nothing else, so the kit's decks still apply. V9
 joins M9 to the bump layer Pad, which goes with it. Left in, they put a cut layer without any via definition on top
 of M7, and the detailed router then crashes on the M7 straps in track assignment. The flow and sign-off use the
-derived platform as theirs, signals and the grid share M1 to M7, and nothing is drawn on M8, M9 or their vias. The
-other blocks of the product will reuse the same script. ``scripts/check_platform.py`` holds the result to the kit:
-every other piece of the five derived files must equal the kit's.
+derived platform. Signals and the grid share M1 to M7, and nothing is drawn on M8, M9 or their vias. The
+other blocks of the product will reuse the same script. ``scripts/check_platform.py`` checks the result against the kit,
+and every other piece of the five derived files must equal the kit's.
 
 
 Timing budgets
@@ -683,7 +683,7 @@ At SS (0.63 V, 100 C) every path has 1111 ps less the 33 ps setup uncertainty, t
      - ample
 
 Port budgets count from the mean clock arrival at the registers. The sequencer's 339 ps must therefore also absorb
-the difference between the clock's arrival at the east-edge registers and its mean arrival. Those registers stand at
+the difference between the clock's arrival at the east-edge registers and its mean arrival. Those registers are placed at
 the east edge with strong drivers, and their skew is known only after clock tree synthesis.
 
 The three hazards are the decide stage (tie-break, victim fields, bypass and write data in one cycle), the
@@ -703,7 +703,7 @@ below 5 ps. What remains at sign-off is repaired by the hold ECO on the routed d
 extracted parasitics.
 
 The predictor's row flops and their 128 clock gates have two sites of padding on each side in every legalization
-(``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and every row
+(``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and each row
 clock net drops to its fifteen flops' M1 pins through M2 and M3. In run ``base`` at 6afbb2b a third of detailed
 routing went to spacing violations on M2 and M3 there. On that run's placement the padding moved cells by 262 um in
 all and at most 1.1 um.
@@ -725,8 +725,8 @@ Verification
 
 The specification (*llc_tag interface* and this plan) and a transaction-level reference model in SystemVerilog
 (``llc_ref_model``) come before the RTL. The self-checking testbench is written from the specification, not from the
-RTL. Its scoreboard runs the reference model on every accepted request and fill done, and compares
-every response, command, credit and register read. The bench keeps to the rules of the channels (credits, the fill-done
+RTL. Its scoreboard runs the reference model on each accepted request and fill done, and compares
+each response, command, credit and register read. The bench keeps to the rules of the channels (credits, the fill-done
 rate, the four-phase handshake) and has a watchdog.
 
 .. list-table::
@@ -799,7 +799,7 @@ out. Each counterexample becomes a directed case in the bench.
 Sign-off is ``signoff run signoff/llc_tag.toml`` in modes ``func`` and ``shift`` at corners SS, TT and FF. CI runs
 ``signoff run --only lock,design,bench``, ``signoff run --early`` on the placed design, the flow through global
 placement, and our floorplan and scan check. ``make signoff`` rebuilds everything from a clean checkout and runs the
-whole sign-off with our own scripts.
+whole sign-off with our scripts.
 
 What is measured where
 ----------------------
@@ -829,7 +829,7 @@ What is measured where
    * - Utilization, outline, pin sides, macro orientation, routing layers
      - our floorplan check in CI, on the placed design
    * - Eight chains shifting
-     - our scan shift simulation through every chain
+     - our scan shift simulation through each chain
    * - No unknown control output after reset
      - our four-state reset simulation (Icarus)
    * - Size

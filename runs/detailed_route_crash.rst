@@ -17,7 +17,7 @@ levels up. The derived platform still held V9 and the bump layer Pad above M7, b
 been removed, so the layer two above M7 was Pad and the cut layer between was V9, which has no via definition left
 once M9 is gone. Our M7 straps were the first fixed shapes to ask for it.
 
-V9 is M9's own via to Pad, so the platform now removes V9 and Pad with M8 and M9, and ``check_platform.py`` holds
+V9 is the via from M9 to Pad, so the platform now removes V9 and Pad with M8 and M9, and ``check_platform.py`` holds
 the derived files to the kit with those six layers out. The technology is stored in every database from the
 floorplan on, so the whole flow was run again from synthesis.
 
@@ -25,9 +25,9 @@ The same rerun also starts the VSS feed pads at the die's south-west corner. The
 grid gave VSS at least 23.5 mV against the 17.5 mV limit, most of it in the 45.6 um strip along the west edge that
 had no VSS pad.
 
-On the rerun, track assignment completed and detailed routing went on; it was still running, on the scan stitching
-that came before the ``scan_out`` gates, when the session's work stopped. Violations after each optimization
-iteration, with the machine shared with other runs:
+On the rerun, track assignment completed and detailed routing went on. The run, still on the scan stitching that
+came before the ``scan_out`` gates, was stopped before it finished. The table gives the violations after each
+optimization iteration, with the machine shared with other runs.
 
 .. list-table::
    :header-rows: 1

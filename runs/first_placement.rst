@@ -1,8 +1,8 @@
 First placement at depth 24
 ===========================
 
-Two placements of the full design, both with ``QUEUE_DEPTH`` 24, scan flops in place and stitched into eight chains,
-and timing repair at the slow and fast corners. Slack is from the flow's own report after detailed placement, at SS
+The full design was placed twice, both times with ``QUEUE_DEPTH`` 24, scan flops in place and stitched into eight
+chains, and timing repair at the slow and fast corners. Slack is from the flow's report after detailed placement, at SS
 with 5% derates, 10% on the macros, 33 ps setup uncertainty and ideal clocks.
 
 .. list-table::

@@ -1,8 +1,8 @@
 First synthesis and the queue depth
 ===================================
 
-The requirements make the request queue depth the sizing parameter: 8 to 24 entries, planned at 16, chosen after
-the first synthesis to come nearest the planned 50,000 cells. Both depths were synthesized from the same RTL (commit
+The requirements make the request queue depth the sizing parameter. It may be 8 to 24 entries, is planned at 16,
+and is chosen after the first synthesis to come nearest the planned 50,000 cells. Both depths were synthesized from the same RTL (commit
 8cd216a) with the flow's settings (yosys with slang, ABC at 1,111 ps, LVT cells, slow corner).
 
 .. list-table::
@@ -31,4 +31,4 @@ out smaller than their estimates (the request queue at depth 16 is about 3,300 c
 We set ``QUEUE_DEPTH`` to 24, the depth nearest the plan, and correct the planned size to about 35,000 cells. Nothing
 was added to reach the old figure. The size limit in sign-off (1.5 times the locked 100,000) is far away.
 
-The placed timing at depth 24 is in the run record for the first placement.
+The placed timing at depth 24 is given in *First placement at depth 24*.

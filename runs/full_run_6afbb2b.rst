@@ -1,12 +1,12 @@
 Full run of 6afbb2b with sign-off
 =================================
 
-Run ``base`` at commit 6afbb2b takes the RTL after the second review (pending states, tag-error response,
-synchronous reset assertion) from synthesis towards GDS with ``make final`` at 8 threads, with the scan reorder, the
-100 ps SRAM lead and the shift-mode hold repair, and ``make signoff`` then runs ``signoff run
-signoff/llc_tag.toml`` with every check, both modes and all three corners, followed by the project's own checks. The
+Run ``base`` at commit 6afbb2b takes the RTL after rows R14 to R19 of *Design review* (pending states, tag-error
+response, synchronous reset assertion) from synthesis towards GDS with ``make final`` at 8 threads, with the scan
+reorder, the 100 ps SRAM lead and the shift-mode hold repair. ``make signoff`` then runs ``signoff run
+signoff/llc_tag.toml`` with every check, both modes and all three corners, followed by the project's checks. The
 sign-off configuration and the bench are those of commit ced3e5a, which changes neither the RTL nor the flow. Stage
-figures are from the flow's own reports (``llc_*.txt``) with the project SDC at SS (setup) and FF (hold).
+figures are from the flow's reports (``llc_*.txt``) with the project SDC at SS (setup) and FF (hold).
 
 Stages
 ------
@@ -159,10 +159,10 @@ Sign-off
    * - ``power``
      - pass, 77.5 mW on the workload window (65.5 mW in the macros, 1.35 mW leakage at TT)
    * - ``slack``
-     - **fail**, 39 of 48: setup met everywhere (``func`` +18.4 ps at SS, ``shift`` +1,176 ps); hold in ``func``
-       misses 11 scan inputs at FF by up to 14.5 ps; hold in ``shift`` misses 59 endpoints by up to 31.6 ps
-       (``u_reg_port.done_level`` to ``u_reg_port.reg_ack`` SI); removal in ``shift`` misses at the register
-       port's reset synchronizer by up to 37.3 ps
+     - **fail**, 39 of 48. Setup is met everywhere (``func`` +18.4 ps at SS, ``shift`` +1,176 ps). Hold in ``func``
+       misses 11 scan inputs at FF by up to 14.5 ps. Hold in ``shift`` misses 59 endpoints by up to 31.6 ps
+       (``u_reg_port.done_level`` to ``u_reg_port.reg_ack`` SI). Removal in ``shift`` misses at the register
+       port's reset synchronizer by up to 37.3 ps.
    * - ``ir``
      - **fail**: 3.62% (25.3 mV) on VDD and 3.42% (23.9 mV) on VSS against 2.5%, worst at bank 0's predictor
        macros
@@ -173,13 +173,13 @@ Sign-off
      - 22 figures written to ``runs/signoff.csv``, not compared
 
 Each miss is a row of ``signoff/pending`` with its figure. The shift-mode misses sit on the register port, whose
-flops take ``clk`` through the test clock mux; the repair after the tree saw only -5.2 ps there, so that branch
-moved in routing. The shift repair's own session did not apply the flow's dont-use list, and its 289 hold buffers
-came out RVT (the layout check counts 37,232 LVT and 289 RVT cells); the script now applies the list.
+flops take ``clk`` through the test clock mux. The repair after the tree saw only -5.2 ps there, so that branch
+moved in routing. The shift repair's separate OpenROAD run did not apply the flow's dont-use list, and its 289 hold
+buffers came out RVT (the layout check counts 37,232 LVT and 289 RVT cells). The script now applies the list.
 
-The project's own checks after the sign-off run: the scan shift flushed all eight chains of the final netlist
+After the sign-off run, the project's scan shift flushed all eight chains of the final netlist
 (7,396 flops, 2,807 cycles at 10 ns), the four-state reset check passed (874 ``clk`` and 241 ``reg_clk`` cycles),
 and the layout check passed 14 of 14 (nothing on M8, M9, V7, V8 or V9, top metal M7).
 ``make views`` first stopped on a missing RVT library (the SDC's port driver is RVT). With the fix (commit
 4052dae) it wrote the GDS, the LEF abstract, the netlist, the SDC, and a Liberty model and SPEF for each of SS, TT
-and FF, each corner in a session of its own.
+and FF, each corner in a separate OpenROAD run.

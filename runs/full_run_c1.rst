@@ -25,7 +25,7 @@ every stage ran the scripts of the commit that the table names. None of them cha
 Stages
 ------
 
-Stage figures are from the flow's own reports (``llc_*.txt``) with the project SDC at SS (setup) and FF (hold).
+Stage figures are from the flow's reports (``llc_*.txt``) with the project SDC at SS (setup) and FF (hold).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ Hold ECO
 --------
 
 The hold ECO stage (``make eco``) timed both modes on the routed, extracted database first. Hold was met in both
-modes at both corners, so it skipped its hold repair, and the SLVT swap took the two setup misses::
+modes at both corners. The stage therefore skipped its hold repair, and the SLVT swap took the two setup misses::
 
    [INFO FLW-0970] shift routed slow: setup WNS 1492.6 TNS 0.0 (0) hold WNS 17.7 TNS 0.0 (0) ps
    [INFO FLW-0970] shift routed fast: setup WNS 2773.4 TNS 0.0 (0) hold WNS 4.3 TNS 0.0 (0) ps
@@ -112,11 +112,11 @@ modes at both corners, so it skipped its hold repair, and the SLVT swap took the
 After the flow's final report on the swapped database, both modes read setup +14.8 ps at SS and hold +5.6 ps at FF
 or better.
 
-The first form of the stage always ran the hold repair. On this database its shift session put in one buffer for
+The first form of the stage always ran the hold repair. On this database its shift-mode run put in one buffer for
 the 5 ps margin and had two nets routed again, but the incremental detailed route worked over the whole block: 663
 violations in its first pass, a pin without access point (DRT-1231) on ``g_set[41].row_valid[1]``, and 2,070
 violations after the first pass of the second try, 35 minutes in. It was stopped. Sign-off of the unpatched
-database (variant ``base``, its own output folder) meanwhile found hold and removal met everywhere, which is why the
+database (variant ``base``, in a separate output folder) meanwhile found hold and removal met everywhere, which is why the
 stage now runs the hold repair only on a miss. The incremental router's behaviour on this block is not solved.
 
 Sign-off
@@ -168,7 +168,7 @@ either side, with their rails at 86.67 and 87.75 um, stay under 1.0%. Worst VDD 
 The strip lies in the macro grids' 1 um halos, where the core grid has no M5 strap, so we take that rail to be fed
 from its ends only. These voltages are from the sign-off of the unpatched database, whose VDD figure equals the
 ECO's (4.80%). The check's files give the voltage at pins and the current in each segment, not the voltage at each
-node, so the drop was placed by location rather than split by layer. The fix is in the floorplan: rows now stop 2 um
+node, so the drop was placed by location rather than split by layer. The fix is in the floorplan. Rows now stop 2 um
 from a macro in y (``MACRO_ROWS_HALO_Y``), so no row is left in that strip. No run has used it yet.
 
 The power split (``scripts/power_split.py`` on the power check's ``instances.tsv``) is an estimate, since the macros

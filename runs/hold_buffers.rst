@@ -26,7 +26,7 @@ Changes
   between leaf nets fell from 5,865 to 1,432, and failing scan inputs before repair from 1,833 to 384 (hold TNS at
   FF from -19.2 ns to -5.1 ns).
 * Each SRAM is clocked 100 ps ahead of the flops' mean arrival, in place of 40 ps.
-* ``flow/shift_repair.tcl`` repairs hold in the ``shift`` mode, in an OpenROAD session of its own after the tree
+* ``flow/shift_repair.tcl`` repairs hold in the ``shift`` mode, in a separate OpenROAD run after the tree
   (``make cts``), since the flow's stages time ``func`` alone. On the database of 5fe3cd9 it found 9 endpoints
   below 0 at FF (worst -5.2 ps, SRAM ``ce_in`` and ``we_in``) and fixed them with 7 buffers.
 
@@ -62,8 +62,8 @@ Changes
      - 37,992
      - +56.5 ps
 
-Run ``base`` at 6afbb2b, the RTL after the second review, used both changes: 1,277 hold buffers after the tree, 289
-more in the shift mode, 39,959 cells before global routing.
+Run ``base`` at 6afbb2b, with the RTL after rows R14 to R19 of *Design review*, used both changes. It had 1,277
+hold buffers after the tree, 289 more in the shift mode, and 39,959 cells before global routing.
 
 What is left
 ------------

@@ -89,7 +89,7 @@ columns stay empty until a run reaches routing.
      - Scan outputs gated with scan_mode
    * - ``base``
      - bdbdaf0
-     - detailed route, iteration 3 of the router (stopped with the session)
+     - detailed route, iteration 3 of the router (stopped before it finished)
      -
      -
      -
@@ -149,7 +149,7 @@ columns stay empty until a run reaches routing.
      - Workload and synthesis across the queue depth
    * - ``hops``
      - tree of ed1d2dd, reorder of d968d80
-     - clock tree, repaired (own session, 3 threads)
+     - clock tree, repaired (separate OpenROAD run, 3 threads)
      - +63.7
      - 0
      - +4.9

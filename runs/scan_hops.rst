@@ -18,7 +18,7 @@ together. What changes is the order of the groups and the wires between them:
 * The tour counts each ps by which a hop's capture clock (early arrival at FF) comes after its launch clock as
   10 um of wire, since those hops are the ones that fail hold. A group is entered at the flop nearest the previous
   one and left at the flop nearest the next group.
-* A hop longer than 20 um takes a ``BUFx2_ASAP7_75t_L`` of its own, 2 um from the driving flop towards the scan
+* A hop longer than 20 um takes a dedicated ``BUFx2_ASAP7_75t_L``, 2 um from the driving flop towards the scan
   input. The detailed placement after repair in ``flow/cts_repair.tcl`` legalizes it.
 
 The limit comes from the driving flop. An ``SDFHx1`` output at SS slows by about 5.1 ps per fF, and the platform
@@ -33,7 +33,7 @@ Run
 
 The flow's ``make cts`` of run ``base`` (RTL of 6afbb2b, ``scan_out`` through the AND gate and a ``BUFx4`` port
 buffer, no padding of the predictor's row cells yet) wrote its tree snapshot ``4_1_pre_repair_hold_setup.odb``
-before ``cts_repair.tcl``. An OpenROAD session of its own at 3 threads read the snapshot and replayed
+before ``cts_repair.tcl``. A separate OpenROAD run at 3 threads read the snapshot and replayed
 ``cts_repair.tcl`` up to the reorder (SRAM clock buffers, test clock mux, SDC against the built tree). It then
 sourced one of the two reorders, measured, and ran the same repair as the flow
 (``repair_timing_helper -max_buffer_percent 40``, detailed placement). The new reorder reported::
@@ -115,8 +115,8 @@ inputs are those with negative hold slack before repair. Hold TNS is for every e
      - 0
 
 Hop buffers and hold buffers together come to 1,197, against 1,247 hold buffers for the nearest-first reorder. The
-flow's own run of the nearest-first reorder at 8 threads inserted 1,277 hold buffers and ended at the same +2.4 ps
-and +3.3 ps. Each session took about 4 minutes. The new reorder took 13 to 15 s of it (19 to 38 s in the weight
+flow's run of the nearest-first reorder at 8 threads inserted 1,277 hold buffers and ended at the same +2.4 ps
+and +3.3 ps. Each OpenROAD run took about 4 minutes. The new reorder took 13 to 15 s of it (19 to 38 s in the weight
 trials, against 2.4 s for the old one), most of it in timing the clock arrivals and in the segment reversals.
 
 On the database written after repair the floorplan and scan check passed (61 of 61, chains of 924 and 925 flops),
@@ -129,5 +129,5 @@ Not yet run
 The reorder has not run inside the flow (``make cts`` at 8 threads), and the database has not been routed, so the
 shift-mode hold repair and hold after extraction are unchecked. CI checks the chains on the placed database, before
 the reorder runs, so the checks above on the clocked database were run by hand. Before repair every variant, the
-stitched chains included, shows a hold WNS of about -68 ps at SS, which we did not trace; repair clears it (+10.1 ps
+stitched chains included, shows a hold WNS of about -68 ps at SS, which we did not trace. Repair clears it (+10.1 ps
 for both reorders).

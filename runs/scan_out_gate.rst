@@ -17,7 +17,7 @@ Run ``sg`` repeated placement from the floorplan of ``base`` with the new script
    PASS scan-shift-bad: every bad netlist fails (98 s)
 
 Early sign-off on its ``3_place.odb`` passed lock, placement, exceptions, constrained and sdc, with 8 fewer timed
-endpoints in ``func`` than ``base`` (33,834): the gated ``scan_out`` ports are constant there. Placed setup slack was
+endpoints in ``func`` than ``base`` (33,834), because the gated ``scan_out`` ports are constant there. Placed setup slack was
 +96.1 ps at SS with ideal clocks. CI placed the same commit from a clean clone at 8 threads and also read +96.1 ps,
 so the change against ``base`` (+63.6 ps) comes from the eight gates moving global placement, not from the thread
 count. The routed run has not been repeated with the gates yet.
