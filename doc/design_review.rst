@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements alone, by worki
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
 a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair. The open rows are still without a fix. Each row has the case that fails, its severity, the change
+shift repair. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::

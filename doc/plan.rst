@@ -560,8 +560,9 @@ chip must deliver each rail at these points, as *llc_tag integration notes* desc
 Track share is counted per layer over the core. The floorplan check counts the tracks that a strap covers together
 with the layer's minimum spacing on each side, 6 tracks of 0.064 um for a 0.288 um M6 strap and 10 for a 0.544 um M7
 strap. A pair every 5.4 um blocks 12 of 84.4 tracks on M6, 14.2%, and 20 of 84.4 on M7, 23.7%. Both stay below the
-30% allowed. The M7 straps carry almost no signals, since global routing put 3.4% of M7's capacity to use in run
-``base`` at 6afbb2b.
+30% allowed. The layout check of run ``c1`` counted 15.59% on M6 and 24.32% on M7, a little above this count.
+We have not traced the difference. Signals use little of M7 in any case, since global
+routing of run ``base`` at 6afbb2b put 3.4% of M7's capacity to use.
 
 Drop
 ----
@@ -628,8 +629,8 @@ comparison overstates the cells' share, since it gives the cells 24 mW where sig
 
 Sign-off of run ``c1`` bore this out everywhere but on one row. At the predictor macros VDD read 1.93% and VSS
 2.03%, but the VDD rail at y = 87.21 um, in the 2 um between the tag band and the predictors, read up to 4.80% over
-the outer tag macros. That strip lies in the macro grids' halos, where the core grid has no M5 strap, so its rail is
-fed from its ends. Rows now stop 2 um from a macro in y (``MACRO_ROWS_HALO_Y``), which leaves no row in the strip.
+the outer tag macros. That strip lies in the macro grids' halos, where the core grid has no M5 strap. We take its
+rail to be fed from its ends, which the drop map fits but no check has shown. Rows now stop 2 um from a macro in y (``MACRO_ROWS_HALO_Y``), which leaves no row in the strip.
 
 Seven-layer stack
 =================
@@ -693,7 +694,8 @@ them. Section Pipeline moves the forward override and the least key class into t
 loop into its match stage, to keep the decide stage short.
 
 Synthesis offers ABC the LVT cells alone, and RVT and SLVT are on the flow's don't-use list. The placed design met the
-clock with LVT alone (+63.6 ps at SS, run ``base``), so the SLVT share is 0% against the 25% allowed.
+clock with LVT alone (+63.6 ps at SS, run ``base``). The setup ECO after routing may swap cells on failing paths to
+SLVT, which run ``c1`` did for 30 cells (0.07% against the 25% allowed).
 
 Hold is repaired at FF with a margin that covers what the next step can lose. After the tree the margin is 5 ps in
 ``func`` and in ``shift``. At global routing it is 16 ps, because in run ``base`` at 6afbb2b the worst
