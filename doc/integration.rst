@@ -187,12 +187,16 @@ Hand-off views
 ``make views`` builds the views from the routed database: the GDS, a LEF abstract, the netlist, a Liberty timing
 model and a SPEF for each of SS, TT and FF, and the SDC of each mode (``llc_tag_func.sdc``, ``llc_tag_shift.sdc``).
 Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the
-slow corner's clock-to-output. The models are written with ideal port drivers, so the chip adds its own.
+slow corner's clock-to-output. The models are written with ideal port drivers and without the SDC's output load,
+and the chip adds its own.
 
 The SRAM macros have typical-only timing models. Arcs through them are estimates at every corner, and the header of
 each Liberty file says so. The models do not carry the SDC's derates, so the chip applies its own.
 
 ``make views-check`` reads the TT model into a small harness and compares its port arcs with the flat netlist's
-timing at TT. The model has one clock-to-output arc per output, taken from the late paths, so its early
-clock-to-output is later than the flat netlist's by up to about 10 ps. A chip that times hold against the model
-must allow for that.
+timing at TT under the same SPEF. The setup and hold arcs at the inputs agree to 0.01 ps. The clock-to-output arcs
+do not, for two reasons in ``write_timing_model``. Its table for an output is the last cell's own delay table, so the
+wire from that cell to the port is missing (up to 86 ps on run ``c1``, listed per output by the check). It also
+has late arcs only, so its early clock-to-output can be later than the flat figure (up to 9 ps on run ``c1``). A chip
+that times against the model must add each output's port wire for setup and allow the early difference for hold,
+or time the block flat with its netlist and SPEF. The read-back record in ``runs/`` gives the figures.
