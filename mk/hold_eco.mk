@@ -18,7 +18,17 @@ ECO_REPAIR_ARGS ?=
 ECO_SETUP_MARGIN ?= 2
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
-ECO_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_KIND=setup
+
+# Hold and removal misses of one mode by RVT swaps alone, on the final database of the flow, without rerouting.
+# Not yet a step of the ECO stage: on run r1 it took shift hold at FF from -16.5 to -10.9 ps and met removal.
+ECO_HOLD_SWAP_MODE ?= shift
+.PHONY: eco-hold-swap
+eco-hold-swap:
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_KIND=hold \
+	  ECO_MODE=$(ECO_HOLD_SWAP_MODE) RUN_LOG_NAME_STEM=6_eco_hold_swap ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_eco_hold_swap.odb
 
 .PHONY: eco
 
