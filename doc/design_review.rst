@@ -192,7 +192,8 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        shape could be a pad, since the kit allows M7 no wider than 0.64 um. The plan and the integration notes say
        so.
      - sign-off's ``grid`` and ``ir`` checks, which feed each rail at its feed pins (run ``c1``: VSS
-       within the limit, VDD open on one row between the tag band and the predictors)
+       within the limit, VDD open on one row between the tag band and the predictors; run ``r1``, with no row in
+       that strip: both pass, VDD 1.91% and VSS 2.03%)
    * - R21
      - The integration notes still gave the first grid's feed points, VSS at (50, 50) um among them, where the block
        now has no VSS pin.
@@ -212,7 +213,8 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        at that flop.
      - moderate
      - The hold ECO adds delay on the port's reset path where a removal miss remains after the tap is balanced.
-     - sign-off's slack check (removal in ``shift``), met in run ``c1`` without the ECO's repair
+     - sign-off's slack check (removal in ``shift``), met in run ``c1`` without the ECO's repair, missed in run
+       ``r1`` by 6.7 ps at FF, where the ECO did not finish
    * - R24
      - When the first tap falls back to the net of the ``clk`` port itself, which happens for a late branch, the trial
        filter in ``flow/shift_repair.tcl`` found no driver arrival and stopped with a Tcl error, before any hold
@@ -275,4 +277,5 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        28 feed pins with a column on each side edge. The estimate is now at least 7.1 mV for VSS and 10.1 mV for VDD.
      - sign-off's drop analysis of run ``base`` at 6afbb2b at the workload's 77.5 mW: 25.3 mV (3.62%) on VDD and
        23.9 mV (3.42%) on VSS, over the 2.5% limit, worst at bank 0's predictor macros. The grid was redesigned
-       from that (rows R20 and R28, *llc_tag implementation plan*, section Power grid).
+       from that (rows R20 and R28, *llc_tag implementation plan*, section Power grid). Run ``r1`` meets the limit
+       with it (VSS 2.03%).

@@ -257,7 +257,10 @@ afterwards. After the tree, ``flow/cts_repair.tcl`` puts it on the tree net whos
 mean arrival within 30 ps of the core's, keeps the one with the smallest offset at SS and FF, and adds up to three
 delay buffers at the mux while each brings an early branch closer. Hold repair in that mode follows, with the 5 ps
 margin of ``func``, so that only paths to and from the branch take buffers. Global routing repairs ``func`` alone,
-and the routed layout's ``shift`` misses are left to the hold ECO on extracted parasitics.
+and the routed layout's ``shift`` misses are left to the hold ECO on extracted parasitics. In run ``r1`` the
+register port's inputs lost about 21 ps in ``shift`` between the tree and the routed layout and missed hold by up to
+17.2 ps at FF, while the hold ECO's reroute did not converge. A ``shift`` margin at the tree or a ``shift`` repair at
+global routing derived from that loss is the next step, and no run has used one yet.
 
 In run ``base`` at 6afbb2b this repair read the SDC without ``clock_tree_built``, so it saw ideal clocks (-5.2 ps
 at FF) where the routed branch arrived about 30 ps after the core, and sign-off found the branch's hold and removal

@@ -167,3 +167,13 @@ columns stay empty until a run reaches routing.
      - 0 router violations, DRC and LVS clean
      - 6,309
      - Full run c1 with the hold ECO and sign-off
+   * - ``r1``
+     - f94f0a6 (sign-off, checks and views with the scripts of 6d4c586)
+     - GDS and full sign-off of the routed database (SIGNOFF OPEN: hold and removal in ``shift``, clock slew); hold ECO stopped in its detailed route
+     - +10.8
+     - 0
+     - +5.9 (``func``), -17.2 (``shift``)
+     -
+     - 0 router violations, DRC and LVS clean
+     - 6,338
+     - Release run r1

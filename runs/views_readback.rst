@@ -54,3 +54,23 @@ with its netlist and SPEF.
 
 The long port wires come from output buffers that placement put beside their drivers rather than at the ports. We
 have not changed the flow for it.
+
+Release run r1
+--------------
+
+``make views`` and ``make views-check`` on run ``r1``'s routed database (flow variant ``base``), with the scripts of
+e28be5a::
+
+   port           arc                       model       flat difference  tolerance
+   reg_write      setup                     -2.77      -2.77       0.00       1.00
+   reg_write      hold                      25.89      25.89      -0.00       1.00
+   resp_valid     clock_to_output_max      421.26     435.80     -14.53      33.48 FAIL
+   cmd_set[0]     clock_to_output_max      345.72     354.66      -8.94      10.77 FAIL
+   reg_ack        clock_to_output_min      174.25     163.16      11.09       1.00 FAIL
+   resp_valid     clock_to_output_min      414.18     418.22      -4.04       1.00 FAIL
+
+The 14 setup and hold arcs agree, and 10 of the 14 clock-to-output arcs fail. The late arcs read up to 14.5 ps early
+(``resp_valid``), and the early arcs up to 11.1 ps late (``reg_ack``). The longest port wire is 59.5 ps at
+``resp_way[1]``, and only that one is above 59 ps. ``resp_valid``'s early arc fails for reading 4.0 ps early, which is
+safe for hold. The check holds early arcs to 1 ps both ways, although the comment in it asks only that they not read
+late.

@@ -8,68 +8,73 @@ about 40,000 cells and ten SRAM macros.
 
 ![llc_tag layout](runs/llc_tag_layout.png)
 
-The picture shows the final database of run `c1` (`make readme-picture PICTURE_TITLE="run c1"`): the SRAM band along the south edge, the
-two compare channels between the tag macros, the four predictor macros above them, the logic in light blue, the M7
-straps and their feed pins, and the pins on the west, east and north edges.
+The picture shows the final database of run `r1` (`make readme-picture PICTURE_TITLE="run r1"`): the SRAM band along
+the south edge, the two compare channels between the tag macros, the four predictor macros above them, the logic in
+light blue, the M7 straps and their feed pins, and the pins on the west, east and north edges.
 
 ## Status
 
-Run `c1` took the frozen RTL through the new grid, the shift-mode clock tap, the bounded scan hops and the hold ECO
-stage to a DRC- and LVS-clean GDS, and its full sign-off (flows of commits d968d80 to fffdc6e, see
-`runs/full_run_c1.rst`) ended in **SIGNOFF OPEN**: 26 checks pass, and two misses stay open, each a row of
-`signoff/pending`. Nothing is signed off yet, and no release has been made.
+Release 1.0 is **not signed off**. Run `r1` built the block from a fresh clone of commit f94f0a6 to a DRC- and
+LVS-clean GDS, and sign-off of its routed database ended in **SIGNOFF OPEN**: 26 checks pass, and `slack` and `clocks` are open (see `runs/full_run_r1.rst`).
+Each miss is a row of `signoff/pending`:
 
-- IR drop: VDD reaches 4.80% on one row between the tag band and the predictor macros. Everywhere else both rails
-  stay within 2.03%, against 2.5%.
-- `scan_out[7:0]` have no port buffer, because global placement removed the ones the stitching script put in.
+- Hold in `shift` at the register port's inputs (`reg_wdata`, `reg_addr`, `reg_write` into the `hold_*` flops), up to
+  -17.2 ps at FF on 20 endpoints, and removal in `shift` at the register-port reset synchronizer from `reg_rst_n`, up
+  to -6.7 ps at FF. The shift repair had met shift hold at the clock tree (+5.0 ps at FF), and routing cost these
+  paths about 21 ps. The hold ECO repaired them but its incremental detailed route diverged, so it was stopped, and sign-off
+  judged the database without the ECO.
+- Clock slew at TT: 85.2 ps against 60 ps at six clock pins, the worst at `g_bank[0].u_bank.decide_changed[0]`. The
+  cause is not found yet.
 
-Both have a fix in the flow (commit ec07306 and 6a70ce8: rows stop 2 um from a macro, and the port buffers are
-`dont_touch`), which CI's placement has run but no full run has yet.
+Static IR drop is now within 2.5% on both rails (VDD 1.91%, VSS 2.03%), since rows stop 2 um from a macro, and
+`scan_out[7:0]` have their port buffers. Both were misses of run `c1`.
 
 ## Targets and results
 
-Figures are from run `c1` (sign-off and the project's checks on the hold ECO's database) unless the row names
-another run.
+Figures are from run `r1` (sign-off and the project's checks on the routed database, flow variant `base`) unless the
+row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS +14.8 ps, TNS 0 (`func`, SS), after 30 cells were swapped to SLVT; -11.3 ps on two predictor paths before the swap | `c1` |
-| Hold, 8 ps uncertainty, every corner | met | met in `func` and `shift` at SS, TT and FF, worst +6.1 ps; removal met | `c1` |
-| Register-port clock | 250 MHz, asynchronous | crossings bounded by 1.0 ns, `crossings` and `exceptions` pass | `c1` |
-| Port registers against the mean clock arrival | within 5% of the period | `clocks` passes | `c1` |
-| Size | about 50,000 cells (estimate) | 34,645 synthesized, 40,132 placed and routed; the plan is corrected to about 35,000 at synthesis | `c1` |
-| SLVT share | at most 25% | 0.07% (30 SLVT cells from the setup ECO, 40,102 LVT) | `c1` |
-| Outline | about 3:2, 52% at the start | 243.1 x 161.7 um core, die 41,049 um² (goal at most 41,100), 52.6% placed, 54.0% routed | `c1` |
-| Strap share of M6 and M7 tracks | at most 30% | M6 15.59%, M7 24.32% (layout check) | `c1` |
-| Layers | nothing on M8, M9 or their vias | none in the GDS, top metal M7 (layout check, 14 of 14) | `c1` |
-| DRC, LVS, routing | clean | 0 router violations, `drc` and `lvs` pass | `c1` |
-| Static IR drop (est.) | at most 2.5% per rail | **open**: VDD 4.80% (33.6 mV) on one row, 1.93% elsewhere; VSS within 2.5% (2.03% at worst) at 77.95 mW (est.) | `c1` |
-| Port buffers | every digital port | **open**: `scan_out[7:0]` driven by their AND gates | `c1` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | setup met in `func` and `shift` at SS, TT and FF, WNS +10.8 ps (`func`, SS) | `r1` |
+| Hold, 8 ps uncertainty, every corner | met | met in `func` at SS, TT and FF; **open** in `shift`: -11.7 ps at SS, -11.1 ps at TT, -17.2 ps at FF | `r1` |
+| Removal | met | met in `func`; **open** in `shift`: -2.0 ps at TT, -6.7 ps at FF | `r1` |
+| Register-port clock | 250 MHz, asynchronous | crossings bounded by 1.0 ns, `crossings` and `exceptions` pass | `r1` |
+| Clock slew | at most 60 ps | **open**: 85.2 ps at six pins (TT) | `r1` |
+| Size | about 50,000 cells (estimate) | 34,645 synthesized, 40,566 placed and routed; the plan is corrected to about 35,000 at synthesis | `r1` |
+| SLVT share | at most 25% | 0% (40,566 LVT cells) | `r1` |
+| Outline | about 3:2, 52% at the start | 243.1 x 161.7 um core, die 41,049 um² (goal at most 41,100), 52.6% placed, 54.1% routed | `r1` |
+| Strap share of M6 and M7 tracks | at most 30% | M6 15.59%, M7 24.32% (layout check) | `r1` |
+| Layers | nothing on M8, M9 or their vias | none in the GDS, top metal M7 (layout check, 14 of 14) | `r1` |
+| DRC, LVS, routing | clean | 0 router violations, `drc` passes (on the 85 of 425 windows that the command samples), `lvs` and `routing` pass | `r1` |
+| Static IR drop (est.) | at most 2.5% per rail | VDD 1.91% (13.4 mV), VSS 2.03% (14.2 mV) at 77.75 mW (est.) | `r1` |
+| Port buffers | every digital port | met, `scan_out[7:0]` included | `r1` |
 | Throughput, interleaved / one bank / with fills | 1, 0.5 and 1 per cycle | 1000, 500 and 500 + 500 per 1000 cycles, the same at `QUEUE_DEPTH` 8, 16 and 24 | bench `workload`, `make queue-depth` |
 | Latency after acceptance, uncontended | at most 7 cycles | 7 at every depth | bench `workload` |
 
 Figures marked (est.) rest on the SRAM macros' typical-only timing and power models: timing through the macros,
-power and IR drop. The main sign-off figures are recorded in `runs/signoff.csv`.
+power and IR drop. The sign-off figures of run `r1` are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table (R1 to R30), the Murphi models (`make model`), the RTL at full size,
 the self-checking bench (12 runs, 100% of lines and branches, every mutant caught, 24 of 24 gate-level runs), the
 workload across the queue-depth range, the seven-layer platform and its check, constraints for `func` and `shift`,
-and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold and removal met in both modes at every corner.
-The scan shift flushes all eight chains of the final netlist, and the four-state reset check and the layout check
-pass. Detailed routing takes 2 h 4 min at 12 threads, with a tail of 6 minutes.
+and the flow from RTL to a DRC- and LVS-clean GDS with setup met in both modes and hold met in `func` at every
+corner. The scan shift flushes all eight chains of the final netlist, and the four-state reset check and the layout
+check pass. The `scan_out` port buffers are in place.
 
 Open:
-- The IR drop and port-buffer misses above, with fixes not yet run.
-- The hold ECO's own repair path: on run `c1` its incremental detailed route of two nets worked over the whole
-  block and did not converge in 35 minutes. Hold needed no repair there, so the stage skipped it, but the path is
-  unproven on this block.
-- The hand-off views of run `c1` were built by `make views`, but their read-back check fails: on the routed views
-  all 28 compared arcs of the TT model differ from the flat netlist's timing, clock-to-output by 7 to 147 ps and
-  setup and hold by 2 to 69 ps. The cause is not found yet. On a clocked database without parasitics the same check
-  matched every arc but the early clock-to-output ones (up to 10 ps, since the model takes one clock-to-output arc
-  per output from the late paths).
+- The sign-off misses above.
+- The hold ECO's repair path: on runs `c1` and `r1` its incremental detailed route worked over the whole block and
+  diverged (914 violations and rising on `r1`). A Vt swap to RVT needs no routing (`make eco-hold-swap`). On `r1` it met
+  removal in `shift` and took hold at FF from -16.5 to -10.9 ps, with five endpoints left. It is not yet a step of
+  the ECO stage.
+- The timing models' clock-to-output arcs: `make views-check` passes the 14 setup and hold arcs of the TT model and
+  fails 10 of 14 clock-to-output arcs. `write_timing_model` leaves out the wire from each output's last cell to the
+  port (up to 59.5 ps on `r1`) and has late arcs only (the early arc up to 11.1 ps late). `doc/integration.rst` says
+  how a parent level allows for it, and `runs/views_readback.rst` has the figures.
+- Detailed routing took 2 h 39 min on `r1`, with a tail of 45 minutes after iteration 4 (6 minutes on `c1`).
 - An assertion that the internal resets change only at a clock edge was run once outside the bench and is not kept,
   since the bench may not name signals inside the design (review row R18).
 
@@ -78,6 +83,16 @@ Open:
 The RTL is frozen at commit 6afbb2b. The work since then is in the flow, the grid, the clock tree, the scan
 stitching and the hold ECO. Every later RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
+
+## Releases
+
+Release 1.0 is tagged `v1.0`. It is **not signed off**: sign-off of run `r1`'s routed
+database ended in SIGNOFF OPEN, with hold and removal in `shift` and clock slew at TT open, as listed under
+Status. Its layout, netlist and views come from run `r1` (`runs/full_run_r1.rst`), which built every stage from a
+fresh clone of f94f0a6 with 12 threads in 3 h 31 min to the routed GDS. Sign-off ran on that database at
+6d4c586, and the project's checks and the views at e28be5a, whose changes since f94f0a6 do not touch the stages
+that built it. `signoff run signoff/llc_tag.toml --release` was not run, since
+items are open.
 
 ## Using it
 
