@@ -121,7 +121,14 @@ The two open checks failed only on the rows of ``signoff/pending``::
    fail slew/func/TT: 85.158 ps (at most 60), g_bank[0].u_bank.decide_changed[0]$_SDFF_PP1_/CLK; 6 of 7408 pins over
 
 Hold in ``shift`` also missed at SS (-11.7 ps, 3 endpoints) and TT (-11.1 ps, 5), and removal at TT (-2.0 ps). Clock
-slew in ``shift`` is the same six pins. We have not traced the slew miss. Run ``c1`` passed ``clocks``.
+slew in ``shift`` is the same six pins. Run ``c1`` passed ``clocks``.
+
+The six pins are ``decide_changed[0..2]`` and ``decide_changed[7..9]`` of bank 0, on one leaf net of the bank's gated
+decide clock. The tree builder placed that net's buffer (``clkbuf_4_6_0_g_bank[0].u_bank.decide_clk``, BUFx12) at
+(71.4, 96.1) um, and the flops stand at x = 34 um, y = 45 to 62 um, where placement had put them. The net has 15.4 fF
+of wire, the slew is 12.3 ps at the buffer and 80.9 to 85.2 ps at the flops at TT. The buffer and the flops have the
+same positions in the clocked, globally routed and final databases. We have not found why the builder clustered
+these sinks with a buffer so far away.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,8 @@ Each miss is a row of `signoff/pending`:
   paths about 21 ps. The hold ECO repaired them but its incremental detailed route diverged, so it was stopped, and sign-off
   judged the database without the ECO.
 - Clock slew at TT: 85.2 ps against 60 ps at six clock pins, the worst at `g_bank[0].u_bank.decide_changed[0]`. The
-  cause is not found yet.
+  tree builder put their leaf buffer on bank 0's gated decide clock about 60 um away from them (15.4 fF of wire), and
+  no later step moved the buffer or the flops.
 
 Static IR drop is now within 2.5% on both rails (VDD 1.91%, VSS 2.03%), since rows stop 2 um from a macro, and
 `scan_out[7:0]` have their port buffers. Both were misses of run `c1`.
