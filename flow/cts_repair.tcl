@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # constraints against the built tree
-# SDC_FILE is unset in this stage, so the flow passes the SDC as LLC_SDC.
+# SDC_FILE is unset in this stage, so the flow passes the SDC as LLC_SDC. The SDC measures the clock's mean arrival
+# when it is read, so the parasitics go in first, as at sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LLC_SDC)
 estimate_parasitics -placement
@@ -77,6 +79,102 @@ proc nearest_arrival {candidates iterm target reach} {
   }
   return $best
 }
+
+# far registers on tree nets
+# The tree builder can leave registers far from the buffer or clock gate that drives them. In run r1 six flops of
+# bank 0's gated decide clock hung on a branch buffer about 60 um away (15.4 fF of wire) and saw 85 ps of clock slew
+# at TT, against the specification's 60 ps. A register whose clock pin lies farther than the reach below from its
+# net's driver takes a buffer of its own: far registers within the clustering diameter of the farthest one share
+# a buffer at their centre, so that each new leaf wire is as short as the tree builder's own clusters.
+proc far_register_groups {net driver reach diameter} {
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match BUF* $name] || [string match ICG* $name]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  set groups {}
+  set far [lsort -integer -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+  return $groups
+}
+
+set leaf_reach [expr {25 * $micron}]
+set leaf_diameter [expr {20 * $micron}]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend leaf_nets $net
+  }
+}
+set leaf_count 0
+set leaf_registers 0
+foreach net $leaf_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach group [far_register_groups $net $driver $leaf_reach $leaf_diameter] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer_name "leaf_clock_buffer_$leaf_count"
+    incr leaf_count
+    set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "${buffer_name}_clock"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $leaf
+      incr leaf_registers
+    }
+  }
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 945 "$leaf_count leaf buffers for $leaf_registers registers farther than\
+  [expr {$leaf_reach / $micron}] um from their clock driver"
 
 sta::worst_slack_cmd max
 set clock_net [[$block findBTerm clk] getNet]

@@ -12,11 +12,16 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 # Without clock_tree_built the SDC leaves the clocks ideal, and the skew between the core tree and the mux branch,
 # which is what this mode's hold checks turn on, goes unseen.
+# The SDC measures the core's mean clock arrival when it is read, and the register port's inputs in this mode are
+# timed from it, so the parasitics go in first, as at sign-off. Read before them, the mean came out 18 ps late at FF
+# in run r1: the repair saw +5.0 ps on reg_wdata[1] into u_reg_port.hold_wdata[1], where sign-off's order gives
+# -13.3 ps on the same database, and the routed layout missed by -17.2 ps.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(LLC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -218,8 +223,16 @@ hold_figures before
 report_checks -path_delay min -group_path_count 5 -format end
 
 # The margin is the one after the tree in func, so that only paths to and from the mux branch, whose timing
-# differs between the modes, take buffers here. The routed layout's hold misses are left to the hold ECO.
+# differs between the modes, take buffers here: at 16 ps, the margin of the repair after global routing, 3,096
+# endpoints missed and the repair ran out of buffers. The register port's inputs are timed from the core's mean
+# clock arrival, which moves between the stages, and no later stage repairs them in this mode, so they alone keep
+# the 11 ps more that func keeps after global routing: their input delay is taken 11 ps earlier for this repair.
+# In run r1 they lost 3.7 ps from the tree to global routing. The routed layout's hold misses are left to the hold
+# ECO.
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}[at_mean_arrival clk] -min -11 $register_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_input_delay {*}[at_mean_arrival clk] -min 0 $register_inputs
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(LLC_FLOW_DIR)/row_padding.tcl

@@ -20,25 +20,29 @@ ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl ECO_HOLD_MA
 	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
 ECO_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_KIND=setup
 
-# Hold and removal misses of one mode by RVT swaps alone, on the final database of the flow, without rerouting.
-# Not yet a step of the ECO stage: on run r1 it took shift hold at FF from -16.5 to -10.9 ps and met removal.
+# Hold and removal misses of one mode by RVT swaps alone, on the final database of the flow, without rerouting, for
+# a look outside the ECO stage, which runs the same swaps as its first hold step.
 ECO_HOLD_SWAP_MODE ?= shift
+ECO_HOLD_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SWAP_KIND=hold
 .PHONY: eco-hold-swap
 eco-hold-swap:
 	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_KIND=hold \
-	  ECO_MODE=$(ECO_HOLD_SWAP_MODE) RUN_LOG_NAME_STEM=6_eco_hold_swap ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
-	  ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_eco_hold_swap.odb
+	$(ECO_HOLD_SWAP) ECO_MODE=$(ECO_HOLD_SWAP_MODE) RUN_LOG_NAME_STEM=6_eco_hold_swap \
+	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_OUTPUT=$(ECO_RESULTS)/6_eco_hold_swap.odb
 
 .PHONY: eco
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_DONE)
-	grep -h 'FLW-097[07]\|FLW-098[0-3]' $(addprefix $(ECO_LOGS)/6_eco_,check_shift.log check_func.log swap.log \
-	  report_shift.log report_func.log)
+	grep -h 'FLW-097[07]\|FLW-098[0-3]' $(addprefix $(ECO_LOGS)/6_eco_,check_shift.log check_func.log \
+	  check_swapped_shift.log check_swapped_func.log swap.log report_shift.log report_func.log)
 
-# The stage first times both modes on the routed database. Only a hold miss there brings in the hold repair: shift,
-# then func, each in a session of its own, the func session on parasitics that a session in between extracted from
+# The stage first times both modes on the routed database. A mode that misses hold there has the LVT cells on its
+# failing hold and removal paths swapped to their RVT twins (flow/vt_swap.tcl), which changes no placement or wire,
+# and both modes are timed again on the same parasitics. Only a hold miss that is left brings in the buffer repair:
+# shift, then func, each in a session of its own, the func session on parasitics that a session in between extracted from
 # the shift session's database, because a session that extracts must not write the database. The incremental
 # router needs a full pass over the block, which took over half an hour in run c1. Setup misses in func then get
 # SLVT twins on their paths (flow/vt_swap.tcl), which changes no placement or wire. The flow's final report and GDS
@@ -55,8 +59,21 @@ $(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/vt_swap.tcl flow
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_check_$$mode ECO_MODE=$$mode ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
 	    ECO_SPEF=$(FLOW_RESULTS)/6_final.spef || exit 1; \
 	done
-	if grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_shift.log $(ECO_LOGS)/6_eco_check_func.log; then \
-	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift ECO_MODE=shift ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_swapped.odb
+	for mode in shift func; do \
+	  if grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_$$mode.log; then \
+	    $(ECO_HOLD_SWAP) ECO_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_hold_swap_$$mode \
+	      ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	      ECO_OUTPUT=$(ECO_RESULTS)/6_eco_swapped.odb || exit 1; \
+	  fi; \
+	done
+	for mode in shift func; do \
+	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_check_swapped_$$mode ECO_MODE=$$mode \
+	    ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef || exit 1; \
+	done
+	if grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_swapped_shift.log \
+	    $(ECO_LOGS)/6_eco_check_swapped_func.log; then \
+	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift ECO_MODE=shift ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb \
 	    ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_eco_shift.odb && \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift_extract ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_shift.odb \
 	    ECO_SPEF=$(ECO_RESULTS)/6_eco_shift.spef ECO_EXTRACT=1 && \
@@ -65,8 +82,8 @@ $(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/vt_swap.tcl flow
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_hold_extract ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_hold.odb \
 	    ECO_SPEF=$(ECO_RESULTS)/6_eco_hold.spef ECO_EXTRACT=1 || exit 1; \
 	else \
-	  echo "no hold miss on the routed database: hold repair skipped"; \
-	  ln -sf $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_hold.odb; \
+	  echo "no hold miss after the RVT swaps: buffer repair skipped"; \
+	  ln -sf $(ECO_RESULTS)/6_eco_swapped.odb $(ECO_RESULTS)/6_eco_hold.odb; \
 	  ln -sf $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_hold.spef; \
 	fi
 	$(ECO_SWAP) RUN_LOG_NAME_STEM=6_eco_swap ECO_INPUT=$(ECO_RESULTS)/6_eco_hold.odb \
