@@ -239,6 +239,14 @@ entries, the fill and response FIFO slots, the lookup registers and the counters
 the synchronous reset, so gated flops see their reset edge. ``clk`` enters at the north centre. The macros' clock pins
 hang on the register tree, and the input and output registers of each budgeted port are placed at their edge.
 
+The tree builder groups sinks in clusters of at most 16 within 20 um, which keeps a register's clock slew under the
+specification's 60 ps at TT. It can still hang registers on a branch buffer far away: in run ``r1`` six flops of
+bank 0's gated decide clock were 60 um from theirs, with 15.4 fF of wire and 85 ps of slew at TT. After the tree,
+``flow/cts_repair.tcl`` therefore gives every register whose clock pin lies more than 25 um from its net's driver a
+``BUFx4`` leaf buffer of its own, shared by the far registers within 20 um of the farthest one and placed at their
+centre. On run ``r1``'s placement that took 26 buffers for 85 registers, ahead of the timing repair, which sees the
+later arrival.
+
 Scan uses eight chains that shift at 100 MHz in mode ``shift``. A flow script replaces flops with scan flops after
 synthesis and stitches the chains by location after global placement. No chain ends on a synchronizer's first stage.
 In ``scan_mode`` the reset synchronizers are bypassed, and the raw ``rst_n`` and ``reg_rst_n`` drive the resets, and
@@ -256,11 +264,17 @@ afterwards. After the tree, ``flow/cts_repair.tcl`` puts it on the tree net whos
 ``shift`` itself, with propagated clocks. It tries the tree nets near the mux whose arrival could bring the branch's
 mean arrival within 30 ps of the core's, keeps the one with the smallest offset at SS and FF, and adds up to three
 delay buffers at the mux while each brings an early branch closer. Hold repair in that mode follows, with the 5 ps
-margin of ``func``, so that only paths to and from the branch take buffers. Global routing repairs ``func`` alone,
-and the routed layout's ``shift`` misses are left to the hold ECO on extracted parasitics. In run ``r1`` the
-register port's inputs lost about 21 ps in ``shift`` between the tree and the routed layout and missed hold by up to
-17.2 ps at FF, while the hold ECO's reroute did not converge. A ``shift`` margin at the tree or a ``shift`` repair at
-global routing derived from that loss is the next step, and no run has used one yet.
+margin of ``func``, so that only paths to and from the branch take buffers. The register port's inputs are the
+exception. They are timed in ``shift`` from the core's mean clock arrival, which moves between the stages, and no
+later stage repairs that mode, so for this repair their input delay is taken 11 ps earlier, the difference between
+the margins of ``func`` after global routing (16 ps) and after the tree. A uniform 16 ps margin in ``shift`` reached
+3,096 endpoints on run ``r1``'s placement and ran the repair out of buffers. Global routing repairs ``func`` alone,
+and the routed layout's ``shift`` misses are left to the hold ECO on extracted parasitics.
+
+The SDC measures the mean clock arrival when it is read, so every session reads the parasitics before the SDC, as
+sign-off does. In run ``r1`` the shift repair read the SDC first: it saw +5.0 ps at FF on ``reg_wdata[1]`` into
+``u_reg_port.hold_wdata[1]``, where sign-off's order gives -13.3 ps on the same clocked database. That path then
+missed hold by 17.2 ps at FF on the routed layout, and the hold ECO's reroute did not converge.
 
 In run ``base`` at 6afbb2b this repair read the SDC without ``clock_tree_built``, so it saw ideal clocks (-5.2 ps
 at FF) where the routed branch arrived about 30 ps after the core, and sign-off found the branch's hold and removal
@@ -701,11 +715,14 @@ clock with LVT alone (+63.6 ps at SS, run ``base``). The setup ECO after routing
 SLVT, which run ``c1`` did for 30 cells (0.07% against the 25% allowed).
 
 Hold is repaired at FF with a margin that covers what the next step can lose. After the tree the margin is 5 ps in
-``func`` and in ``shift``. At global routing it is 16 ps, because in run ``base`` at 6afbb2b the worst
+``func`` and in ``shift``, with 11 ps more on the register port's inputs in ``shift`` (section Clock gating and
+test). At global routing it is 16 ps, because in run ``base`` at 6afbb2b the worst
 endpoint went from +4.8 ps at global routing to -6.3 ps on the extracted layout, 11 ps less. A uniform 20 ps after
 the tree would have meant buffers on 4,759 endpoints of that run's clocked database, against 831 below 10 ps and 3
 below 5 ps. What remains at sign-off is repaired by the hold ECO on the routed database, which times both modes on
-extracted parasitics.
+extracted parasitics. The ECO first swaps the LVT cells on a mode's failing hold and removal paths to their RVT
+twins, which needs no new placement or routing, and inserts hold buffers only where a miss is left. Its incremental
+detailed route did not converge on runs ``c1`` and ``r1``.
 
 The predictor's row flops and their 128 clock gates have two sites of padding on each side in every legalization
 (``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and each row

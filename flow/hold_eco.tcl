@@ -235,56 +235,8 @@ foreach net $touched {
 global_route -end_incremental
 utl::info FLW 973 "$mode: [llength $touched] nets to route again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# A routed block can stop the router with DRT-1231 (a pin without access point) on nets that were not touched.
-# Those nets lose their wires as well and the router runs again.
-# The router names a pin as the database does, with escaped brackets.
-proc find_iterm {name} {
-  set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
-}
-
-if {[llength $touched]} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
-      write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
-      error $message
-    }
-    foreach {match pin} $pins {
-      set iterm [find_iterm $pin]
-      if {$iterm eq "NULL"} {
-        error $message
-      }
-      utl::warn FLW 974 "$pin has no access point, net [[$iterm getNet] getName] routed again"
-      unroute [$iterm getNet]
-    }
-  }
-}
-set router_violations [expr {[llength $touched] ? [drt::detailed_route_num_drvs] : 0}]
-utl::info FLW 975 "$mode: $router_violations router violations"
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted after the ECO"
-}
-
-# fill
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(ECO_OUTPUT)
-if {$router_violations > 0} {
-  error "$router_violations router violations after the ECO"
-}
+# The router runs on a checkpoint of the unrouted database, so that a stop on DRT-1231 can be followed by a routing
+# session of its own from the same state (flow/eco_route.tcl).
+set ::eco_checkpoint [file rootname $::env(ECO_OUTPUT)]-unrouted.odb
+write_db $::eco_checkpoint
+source $::env(LLC_FLOW_DIR)/eco_route.tcl

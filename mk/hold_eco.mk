@@ -11,6 +11,10 @@ ECO_DONE = $(ECO_RESULTS)/6_eco.done
 # Sign-off, the project's checks, the views and the pictures read the ECO's database.
 FINAL_RESULTS = $(ECO_RESULTS)
 
+# Hold buffers after the RVT swaps: 0 leaves what the swaps did not mend to sign-off, with a warning. Their
+# incremental detailed route reroutes the whole block: on run r1's database, with 21 buffers, it had 1,228 violations
+# after its first pass and 1,144 after its second, about 35 minutes each at 4 threads.
+ECO_HOLD_BUFFERS ?= 1
 # Hold margin in ps on extracted parasitics; the delay cell mends endpoints that repair_timing leaves.
 ECO_HOLD_MARGIN ?= 5
 ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
@@ -18,6 +22,13 @@ ECO_REPAIR_ARGS ?=
 ECO_SETUP_MARGIN ?= 2
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
+# A writing session that stops on DRT-1231 leaves its unrouted checkpoint and the pins without access point, and up
+# to two routing sessions of their own follow from the checkpoint (flow/eco_route.tcl). Arguments: log stem, mode,
+# input database, parasitics, output database.
+ECO_ROUTE = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+eco_write = { $(ECO_SESSION) RUN_LOG_NAME_STEM=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) || \
+	{ test -s $(basename $(5))-noaccess.txt && $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(1)_route2 ECO_MODE=$(2) ECO_OUTPUT=$(5); } || \
+	{ test -s $(basename $(5))-noaccess.txt && $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(1)_route3 ECO_MODE=$(2) ECO_OUTPUT=$(5); }; }
 ECO_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_KIND=setup
 
 # Hold and removal misses of one mode by RVT swaps alone, on the final database of the flow, without rerouting, for
@@ -41,15 +52,15 @@ eco: final
 
 # The stage first times both modes on the routed database. A mode that misses hold there has the LVT cells on its
 # failing hold and removal paths swapped to their RVT twins (flow/vt_swap.tcl), which changes no placement or wire,
-# and both modes are timed again on the same parasitics. Only a hold miss that is left brings in the buffer repair:
-# shift, then func, each in a session of its own, the func session on parasitics that a session in between extracted from
+# and both modes are timed again on the same parasitics. Only a hold miss that is left brings in the buffer repair
+# (unless ECO_HOLD_BUFFERS=0): shift, then func, each in a session of its own, the func session on parasitics that a session in between extracted from
 # the shift session's database, because a session that extracts must not write the database. The incremental
 # router needs a full pass over the block, which took over half an hour in run c1. Setup misses in func then get
 # SLVT twins on their paths (flow/vt_swap.tcl), which changes no placement or wire. The flow's final report and GDS
 # follow, and a report of both modes on the result. Each session prints its figures as FLW-0970 and FLW-0980, and
 # the stage fails on an error in any session and when a report has not given both corners of its mode. Timing that
 # is still missed is warned about (FLW-0977) and left to sign-off.
-$(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/vt_swap.tcl flow/llc_tag.sdc
+$(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/llc_tag.sdc
 	@test "$(ECO_VARIANT)" != "$(FLOW_VARIANT)" || { echo "ECO_VARIANT must differ from FLOW_VARIANT"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
 	ln -sf $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_1_floorplan.odb $(ECO_RESULTS)/
@@ -71,18 +82,18 @@ $(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/vt_swap.tcl flow
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_check_swapped_$$mode ECO_MODE=$$mode \
 	    ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef || exit 1; \
 	done
-	if grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_swapped_shift.log \
+	if [ "$(ECO_HOLD_BUFFERS)" = 1 ] && grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_swapped_shift.log \
 	    $(ECO_LOGS)/6_eco_check_swapped_func.log; then \
-	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift ECO_MODE=shift ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb \
-	    ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/6_eco_shift.odb && \
+	  $(call eco_write,6_eco_shift,shift,$(ECO_RESULTS)/6_eco_swapped.odb,$(FLOW_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_eco_shift.odb) && \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift_extract ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_shift.odb \
 	    ECO_SPEF=$(ECO_RESULTS)/6_eco_shift.spef ECO_EXTRACT=1 && \
-	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_func ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_shift.odb \
-	    ECO_SPEF=$(ECO_RESULTS)/6_eco_shift.spef ECO_OUTPUT=$(ECO_RESULTS)/6_eco_hold.odb && \
+	  $(call eco_write,6_eco_func,func,$(ECO_RESULTS)/6_eco_shift.odb,$(ECO_RESULTS)/6_eco_shift.spef,$(ECO_RESULTS)/6_eco_hold.odb) && \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_hold_extract ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_hold.odb \
 	    ECO_SPEF=$(ECO_RESULTS)/6_eco_hold.spef ECO_EXTRACT=1 || exit 1; \
 	else \
-	  echo "no hold miss after the RVT swaps: buffer repair skipped"; \
+	  grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_swapped_shift.log \
+	    $(ECO_LOGS)/6_eco_check_swapped_func.log && echo "WARNING: hold misses left after the RVT swaps, no buffer repair"; \
+	  echo "buffer repair skipped"; \
 	  ln -sf $(ECO_RESULTS)/6_eco_swapped.odb $(ECO_RESULTS)/6_eco_hold.odb; \
 	  ln -sf $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_hold.spef; \
 	fi
