@@ -39,14 +39,14 @@ proc figures {label} {
 }
 
 # Instances on the paths that miss: setup at SS below the margin, or hold (removal too) at either corner below
-# zero. Cells of the clock network keep their Vt, because a slower clock buffer moves every register behind it.
+# the hold margin. Cells of the clock network keep their Vt, because a slower clock buffer moves every register behind it.
 proc failing_instances {kind margin} {
   if {$kind eq "setup"} {
     set searches [list [list -path_delay max -scenes slow -slack_max $margin]]
   } else {
     set searches {}
     foreach corner $::corners {
-      lappend searches [list -path_delay min -scenes $corner -slack_max 0]
+      lappend searches [list -path_delay min -scenes $corner -slack_max $margin]
     }
   }
   # A search frees the path ends of the one before, so each is read out before the next.
@@ -70,7 +70,10 @@ proc failing_instances {kind margin} {
 # whole.
 set twin_suffix [expr {$kind eq "setup" ? "_ASAP7_75t_SL" : "_ASAP7_75t_R"}]
 set twin_vt [expr {$kind eq "setup" ? "SLVT" : "RVT"}]
-set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+# Hold paths are swapped below a margin of their own (ECO_HOLD_SWAP_MARGIN, ps): on run r1 the flow's timing of the
+# routed database read hold in shift 0.7 ps better at FF than sign-off did.
+set margin_ps [expr {$kind eq "setup" ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_HOLD_SWAP_MARGIN)}]
+set margin [expr {$margin_ps * 1e-12}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
@@ -106,7 +109,7 @@ for {set round 1} {$round <= 8} {incr round} {
   incr swapped [llength $changes]
   utl::info FLW 982 [format "round %d: %d cells to %s, setup WNS %.1f ps at slow, hold WNS %.1f ps" $round \
     [llength $changes] $twin_vt [worst slow max] [worst_hold]]
-  if {$kind eq "setup" && [worst slow max] >= $::env(ECO_SETUP_MARGIN) || $kind eq "hold" && [worst_hold] >= 0} {
+  if {$kind eq "setup" && [worst slow max] >= $margin_ps || $kind eq "hold" && [worst_hold] >= $margin_ps} {
     break
   }
 }

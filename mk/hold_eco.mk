@@ -34,8 +34,13 @@ ECO_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGI
 # Hold and removal misses of one mode by RVT swaps alone, on the final database of the flow, without rerouting, for
 # a look outside the ECO stage, which runs the same swaps as its first hold step.
 ECO_HOLD_SWAP_MODE ?= shift
+# A mode whose hold WNS lies below ECO_HOLD_SWAP_MARGIN (ps) at either corner has its paths below it swapped.
+ECO_HOLD_SWAP_MARGIN ?= 2
 ECO_HOLD_SWAP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SWAP_KIND=hold
+	ECO_HOLD_SWAP_MARGIN=$(ECO_HOLD_SWAP_MARGIN) ECO_SWAP_KIND=hold
+# Exit status 0 when a timing report (FLW-0970) shows hold WNS below the margin.
+below_hold_margin = awk -v margin=$(ECO_HOLD_SWAP_MARGIN) '/FLW-0970\]/ { for (i = 1; i < NF - 1; i++) \
+	if ($$i == "hold" && $$(i + 1) == "WNS" && $$(i + 2) + 0 < margin) found = 1 } END { exit !found }'
 .PHONY: eco-hold-swap
 eco-hold-swap:
 	mkdir -p $(ECO_RESULTS)
@@ -72,7 +77,7 @@ $(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/eco_route.tcl fl
 	done
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_swapped.odb
 	for mode in shift func; do \
-	  if grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_$$mode.log; then \
+	  if $(below_hold_margin) $(ECO_LOGS)/6_eco_check_$$mode.log; then \
 	    $(ECO_HOLD_SWAP) ECO_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_hold_swap_$$mode \
 	      ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	      ECO_OUTPUT=$(ECO_RESULTS)/6_eco_swapped.odb || exit 1; \
