@@ -73,14 +73,14 @@ set twin_vt [expr {$kind eq "setup" ? "SLVT" : "RVT"}]
 # Hold paths are swapped below a margin of their own (ECO_HOLD_SWAP_MARGIN, ps): on run r1 the flow's timing of the
 # routed database read hold in shift 0.7 ps better at FF than sign-off did.
 set margin_ps [expr {$kind eq "setup" ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_HOLD_SWAP_MARGIN)}]
-set margin [expr {$margin_ps * 1e-12}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
 figures before
 for {set round 1} {$round <= 8} {incr round} {
   set changes {}
-  foreach name [failing_instances $kind $margin] {
+  # find_timing_paths takes its slack in the user's unit, ps.
+  foreach name [failing_instances $kind $margin_ps] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
