@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements alone, by worki
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
 a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
+shift repair, and rows R31 to R33 from the misses of run ``r1``. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
@@ -259,6 +259,31 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - The limit is the block's from its feed pins, and the integration notes give the block's measured drop so
        that the chip can budget its grid against it.
      - sign-off's ``ir`` check and *llc_tag integration notes*
+   * - R31
+     - The shift repair read the SDC before the parasitics, so the core's mean clock arrival, from which the register
+       port's inputs are timed in ``shift``, was measured on a netlist without wires. On run ``r1``'s clocked
+       database it saw +5.0 ps at FF on ``reg_wdata[1]`` into ``u_reg_port.hold_wdata[1]`` where sign-off's order
+       gives -13.3 ps, and the routed layout missed by 17.2 ps.
+     - serious
+     - The shift repair and the repair after the tree read the parasitics first, as sign-off does, and the
+       register port's inputs keep 11 ps more in the shift repair (*llc_tag implementation plan*, section Clock
+       gating and test).
+     - sign-off's slack check in ``shift`` on run ``r2``
+   * - R32
+     - The tree builder hung six flops of bank 0's gated decide clock on a buffer about 60 um away in run ``r1``,
+       with 85 ps of clock slew at TT against 60 ps.
+     - moderate
+     - Registers more than 25 um from their clock driver get a leaf buffer after the tree (26 buffers for 85
+       registers on run ``r2``).
+     - sign-off's ``clocks`` check on run ``r2``
+   * - R33
+     - After a stop on DRT-1231, the hold ECO routed again in the same session, which kept the stopped router's
+       partial work: on run ``r1`` the second try began with 456 violations and reached 914 within its first pass.
+     - moderate
+     - Routing runs on an unrouted checkpoint, and each stop on DRT-1231 is followed by a routing session of its own
+       from it. The reroute still covers the whole block, so the ECO first swaps LVT cells on hold misses to RVT
+       and needs no buffers where that suffices.
+     - the ECO's test on run ``r1``'s database (``runs/full_run_r2.rst``)
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
