@@ -177,3 +177,13 @@ columns stay empty until a run reaches routing.
      - 0 router violations, DRC and LVS clean
      - 6,338
      - Release run r1
+   * - ``r2``
+     - 7a54ab6 to the GDS, ECO and checks at be314d4, sign-off at 09c18ff
+     - GDS, RVT hold ECO and full sign-off (SIGNOFF PASS)
+     - +13.7
+     - 0
+     - +0.43 (``func``), +0.26 (``shift``), sign-off at FF
+     -
+     - 0 router violations, DRC and LVS clean
+     - 6,344
+     - Closing run r2
