@@ -94,8 +94,8 @@ named in its commit message.
 ## Releases
 
 Release 1.0 is tagged `v1.0`. It is **not signed off**: sign-off of run `r1`'s routed
-database ended in SIGNOFF OPEN, with hold and removal in `shift` and clock slew at TT open, as listed under
-Status. Its layout, netlist and views come from run `r1` (`runs/full_run_r1.rst`), which built every stage from a
+database ended in SIGNOFF OPEN, with hold and removal in `shift` and clock slew at TT open, as its run record
+lists. Its layout, netlist and views come from run `r1` (`runs/full_run_r1.rst`), which built every stage from a
 fresh clone of f94f0a6 with 12 threads in 3 h 31 min to the routed GDS. Sign-off ran on that database at
 6d4c586, and the project's checks and the views at e28be5a, whose changes since f94f0a6 do not touch the stages
 that built it. `signoff run signoff/llc_tag.toml --release` was not run, since
