@@ -730,6 +730,15 @@ clock net drops to its fifteen flops' M1 pins through M2 and M3. In run ``base``
 routing went to spacing violations on M2 and M3 there. On that run's placement the padding moved cells by 262 um in
 all and at most 1.1 um.
 
+The padding did not end it. In runs ``r1`` and ``r2`` the router's last violations still lay in bank 1's cluster, and
+in ``r2`` the tail from iteration 5 took 80 of the 190 minutes of detailed routing. Most of those violations were on
+the row clock nets themselves. The tree builder starts a tree at each clock gate's output and gives that net and the
+net of its first buffer its root rule of double spacing, so the 128 row clock gates bring 256 such nets, 10 um long on
+average and 22 um at most. Over such lengths the wider spacing does little against coupling, and it takes access
+tracks from the flops' M1 clock pins. These 256 nets are therefore routed with the default rule from global routing
+on (``flow/route_prepare.tcl``); the clock trunk and the longer gated branches, such as the request queue's entries
+at up to 66 um, keep the root rule. Placement and the tree are unchanged by it.
+
 
 Size
 ====
