@@ -731,13 +731,16 @@ routing went to spacing violations on M2 and M3 there. On that run's placement t
 all and at most 1.1 um.
 
 The padding did not end it. In runs ``r1`` and ``r2`` the router's last violations still lay in bank 1's cluster, and
-in ``r2`` the tail from iteration 5 took 80 of the 190 minutes of detailed routing. Most of those violations were on
-the row clock nets themselves. The tree builder starts a tree at each clock gate's output and gives that net and the
-net of its first buffer its root rule of double spacing, so the 128 row clock gates bring 256 such nets, 10 um long on
-average and 22 um at most. Over such lengths the wider spacing does little against coupling, and it takes access
-tracks from the flops' M1 clock pins. These 256 nets are therefore routed with the default rule from global routing
-on (``flow/route_prepare.tcl``); the clock trunk and the longer gated branches, such as the request queue's entries
-at up to 66 um, keep the root rule. Placement and the tree are unchanged by it.
+in ``r2`` the tail from iteration 5 took 80 of the 190 minutes of detailed routing. In that run's iteration 5 report,
+27 of the 44 violations involved the nets at the top of the row clock branches. The tree builder starts a tree at each
+clock gate's output and gives that net, which drives the branch's first buffer, and the net of that buffer, which
+drives two more, its root rule of double spacing (default width). The 128 row clock gates thus bring 256 nets with
+the rule, whose pins span 10 um on average and 22 um at most (half-perimeter of the pin box in ``r2``'s clocked
+database), and they cross the dense cluster of row clock gates, buffers and flops. These 256 nets are routed with
+the default rule from global routing on (``flow/route_prepare.tcl``), which halves the spacing they claim in the
+cluster. The clock trunk and the longer gated branches keep the rule; the request queue's entry branches span up to
+66 um in the same database. Placement and the tree are unchanged by it, and the rule sets spacing only, so current
+density is unchanged; the effect on clock slew and skew is judged by sign-off on the extracted layout.
 
 
 Size

@@ -8,13 +8,15 @@ set ::env(HOLD_SLACK_MARGIN) 16
 
 # The predictor's row clock nets without the tree's root rule
 #
-# The tree builder starts a tree at each clock gate's output and gives that net and the net of its first buffer the
-# root rule (double spacing). The predictor's 128 row clock gates bring 256 such nets, 10 um long on average and 22 um
-# at most (run r2's clocked database), which end on the clock pins of each row's flops inside the dense row cluster
-# beside the predictor macros. In runs r1 and r2 the router's last violations lay among these nets in bank 1, and in r2
-# the tail from iteration 5 took 80 of the 190 minutes of detailed routing. Over such lengths the wider spacing does
-# little against coupling, but it costs the flops' M1 pins their access tracks, so these nets are routed with the
-# default rule. The clock trunk and the longer gated branches keep theirs.
+# The tree builder starts a tree at each clock gate's output and gives that net, which drives the branch's first
+# buffer, and the net of that buffer, which drives two more, the root rule of double spacing. The predictor's 128 row
+# clock gates bring 256 such nets, whose pins span 10 um on average and 22 um at most (half-perimeter of the pin box in
+# run r2's clocked database), and they cross the dense cluster of row clock gates, buffers and flops beside the
+# predictor macros. In runs r1 and r2 the router's last violations lay in bank 1's cluster, and in r2's iteration 5
+# report 27 of the 44 involved these nets; the tail from iteration 5 took 80 of the 190 minutes of detailed routing.
+# These nets are therefore routed with the default rule, which halves the spacing they claim in the cluster. The rule
+# is spacing only (same width), so current density is unchanged; its effect on clock slew and skew is judged on the
+# extracted layout by sign-off. The clock trunk and the longer gated branches keep the rule.
 set row_clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} {
