@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements alone, by worki
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
 a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair, and rows R31 to R33 from the misses of run ``r1``. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
+shift repair, rows R31 to R33 from the misses of run ``r1``, and row R34 from a reading of the row clock routing rule before run ``r3``. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
@@ -284,6 +284,17 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        from it. The reroute still covers the whole block, so the ECO first swaps LVT cells on hold misses to RVT
        and needs no buffers where that suffices.
      - the ECO's test on run ``r1``'s database (``runs/full_run_r2.rst``)
+   * - R34
+     - The first text for routing the predictor's row clock nets with the default rule said that these nets end on
+       the row flops' clock pins. On run ``r2``'s clocked database none of the 256 nets with the root rule touches a
+       flop: each gate output drives one BUFx24, whose net drives two more, and the flops hang on leaf nets without
+       the rule. The lengths it gave were pin-box half-perimeters, and the run they came from was not named.
+     - minor
+     - The plan and the script comment say what was seen (27 of 44 violations at iteration 5 of ``r2`` on these nets,
+       which cross the row cluster) and what the lengths are. The reading found no requirement, limit or check that
+       asks for double spacing on clock nets; the rule is spacing only, so current density is unchanged, and the
+       regular expression catches the 256 nets with the rule and nothing outside the predictor's rows.
+     - sign-off's ``clocks`` check and the router's iteration table on run ``r3``
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
