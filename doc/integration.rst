@@ -70,8 +70,8 @@ Clocks and resets
 ``clk`` runs at 900 MHz (1.111 ns) in operation and at 100 MHz for scan shift. ``reg_clk`` runs at 250 MHz,
 asynchronous to ``clk``, and is not used in the shift mode. Each clock must run while its domain is in reset.
 
-The block's clock trees are its own. In run ``r1`` the mean insertion delay from the ``clk`` pin to the registers
-was 357 ps at SS and 217 ps at FF, and from ``reg_clk`` 103 ps and 64 ps. The port budgets count from those mean
+The block's clock trees are its own. In run ``r3`` the mean insertion delay from the ``clk`` pin to the registers
+was 358.5 ps at SS and 217.8 ps at FF, and from ``reg_clk`` 102.7 ps and 63.9 ps (the flow's final report). The port budgets count from those mean
 arrivals, so the chip's tree must bring the neighbours' registers to the same point.
 
 ``rst_n`` is the reset of the slice's whole core domain and is shared with the mesh stop and the data sequencer, which
@@ -155,8 +155,8 @@ block has 60 VDD and 42 VSS feed pins, which are the parts of the straps under t
 
 The block's drop limit of 2.5% per rail is counted from these pins. The chip's grid drops further on its way down
 to them, and the two drops add, so a chip that holds every cell within a total drop must keep its own share to that
-total less the block's measured figure. In run ``r1`` that figure was 1.91% on VDD and 2.03% on VSS. Each rail
-draws about 111 mA at the workload's 77.75 mW, which is an estimate, since
+total less the block's measured figure. In run ``r3`` that figure was 1.92% on VDD and 2.02% on VSS. Each rail
+draws about 111 mA at the workload's 77.76 mW, which is an estimate, since
 the SRAM power rests on typical-only models.
 
 
@@ -196,8 +196,8 @@ each Liberty file says so. The models do not carry the SDC's derates, so the chi
 ``make views-check`` reads the TT model into a small harness and compares its port arcs with the flat netlist's
 timing at TT under the same SPEF. The setup and hold arcs at the inputs agree to 0.01 ps. The clock-to-output arcs
 do not, for two reasons in ``write_timing_model``. Its table for an output is the last cell's own delay table, so the
-wire from that cell to the port is missing (up to 59.5 ps at ``resp_way[1]`` on run ``r1``, listed per output by the
-check). It also has late arcs only, so its early clock-to-output can be later than the flat figure (up to 11.1 ps at
-``reg_ack`` on run ``r1``). A chip
+wire from that cell to the port is missing (up to 64.5 ps at ``cmd_src[5]`` on run ``r3``, listed per output by the
+check). It also has late arcs only, so its early clock-to-output can be later than the flat figure (up to 11.3 ps at
+``reg_ack`` on run ``r3``). A chip
 that times against the model must add each output's port wire for setup and allow the early difference for hold,
 or time the block flat with its netlist and SPEF. The read-back record in ``runs/`` gives the figures.

@@ -187,3 +187,13 @@ columns stay empty until a run reaches routing.
      - 0 router violations, DRC and LVS clean
      - 6,344
      - Closing run r2
+   * - ``r3``
+     - af86bd1
+     - one ``make signoff`` from a fresh clone: GDS, RVT hold ECO, full sign-off (SIGNOFF PASS) and the project's checks
+     - +14.6
+     - 0
+     - +2.04 (``func``), +2.60 (``shift``), sign-off at FF
+     -
+     - 0 router violations, DRC and LVS clean, detailed route 39 min 44 s
+     - 6,347
+     - Closing run r3

@@ -74,3 +74,30 @@ The 14 setup and hold arcs agree, and 10 of the 14 clock-to-output arcs fail. Th
 ``resp_way[1]``, and only that one is above 59 ps. ``resp_valid``'s early arc fails for reading 4.0 ps early, which is
 safe for hold. The check holds early arcs to 1 ps both ways, although the comment in it asks only that they not read
 late.
+
+Closing run r3
+--------------
+
+``make views`` in run ``r3``'s ``make signoff`` and ``make views-check`` afterwards on the same build, at af86bd1 with
+3 threads. The clock-to-output arcs::
+
+   port           arc                       model       flat difference  tolerance
+   req_credit     clock_to_output_max      414.25     414.80      -0.55       1.98
+   req_credit     clock_to_output_min      412.21     402.89       9.32       1.00 FAIL
+   resp_valid     clock_to_output_max      406.58     414.19      -7.61      32.34 FAIL
+   resp_valid     clock_to_output_min      399.17     395.95       3.21       1.00 FAIL
+   resp_tag[0]    clock_to_output_max      422.20     422.91      -0.72       1.95
+   resp_tag[0]    clock_to_output_min      421.54     411.21      10.33       1.00 FAIL
+   cmd_valid      clock_to_output_max      390.44     392.50      -2.05       3.91 FAIL
+   cmd_valid      clock_to_output_min      387.73     379.87       7.86       1.00 FAIL
+   cmd_set[0]     clock_to_output_max      351.04     360.10      -9.06      14.73 FAIL
+   cmd_set[0]     clock_to_output_min      349.39     347.58       1.82       1.00 FAIL
+   reg_ack        clock_to_output_max      168.98     169.62      -0.64       1.60
+   reg_ack        clock_to_output_min      167.01     155.72      11.28       1.00 FAIL
+   reg_rdata[0]   clock_to_output_max      166.34     166.92      -0.58       1.43
+   reg_rdata[0]   clock_to_output_min      164.49     156.22       8.27       1.00 FAIL
+
+The 14 setup and hold arcs agree to 0.01 ps, and 10 of the 14 clock-to-output arcs fail. All seven early arcs read
+late, by 1.8 to 11.3 ps, which makes a parent's hold check on those outputs optimistic by as much. Three late arcs
+read early, by up to 9.1 ps (``cmd_set[0]``), which makes a parent's setup check optimistic. The longest port wire is
+64.5 ps at ``cmd_src[5]``, and four outputs have more than 41 ps. The causes are the two above.
