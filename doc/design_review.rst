@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements alone, by worki
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
 a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair, rows R31 to R33 from the misses of run ``r1``, and row R34 from a reading of the row clock routing rule before run ``r3``. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
+shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule before run ``r3``, and row R35 from the hold ECO's reroute. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
@@ -295,6 +295,17 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        asks for double spacing on clock nets; the rule is spacing only, so current density is unchanged, and the
        regular expression catches the 256 nets with the rule and nothing outside the predictor's rows.
      - sign-off's ``clocks`` check and the router's iteration table on run ``r3``
+   * - R35
+     - The hold ECO's detailed route swept the whole block: on run ``r1``'s database, with 21 buffers, 1,228 and then
+       1,144 violations, 23 and 26 minutes a pass at 4 threads, and no end. The same database routed again with two
+       nets unrouted and nothing else changed gave 1,217 and 1,150; 1,149 of those name a clock net with the tree's
+       rule of double spacing, which the router that laid the wires had not reported.
+     - serious
+     - The nets that keep their wires route without the rule in the ECO and get it back before the database is
+       written (*llc_tag implementation plan*, section Timing budgets). A wire that the router lays again next to them meets
+       the default spacing only, which sign-off's ``routing`` check holds them to.
+     - the ECO stage with the RVT swaps off on run ``r3``'s database, flow variant ``eco_buf``
+       (``runs/hold_eco_reroute.rst``)
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree

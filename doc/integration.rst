@@ -156,8 +156,10 @@ block has 60 VDD and 42 VSS feed pins, which are the parts of the straps under t
 The block's drop limit of 2.5% per rail is counted from these pins. The chip's grid drops further on its way down
 to them, and the two drops add, so a chip that holds every cell within a total drop must keep its own share to that
 total less the block's measured figure. In run ``r3`` that figure was 1.92% on VDD and 2.02% on VSS. Each rail
-draws about 111 mA at the workload's 77.76 mW, which is an estimate, since
-the SRAM power rests on typical-only models.
+draws about 111 mA at the workload's 77.76 mW (run ``r3``: 30.46 mW in the four tag SRAMs, 11.14 mW in the two
+count SRAMs, 23.94 mW in the four predictor register files and 12.21 mW in the standard cells, where the macros'
+figures are their Liberty power plus the specification's active power of 5, 3 and 1 mW each), which is an
+estimate, since the SRAM power rests on typical-only models.
 
 
 Seven-layer setup

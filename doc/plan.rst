@@ -722,7 +722,11 @@ the tree would have meant buffers on 4,759 endpoints of that run's clocked datab
 below 5 ps. What remains at sign-off is repaired by the hold ECO on the routed database, which times both modes on
 extracted parasitics. The ECO first swaps the LVT cells on a mode's failing hold and removal paths to their RVT
 twins, which needs no new placement or routing, and inserts hold buffers only where a miss is left. Its incremental
-detailed route did not converge on runs ``c1`` and ``r1``.
+detailed route did not converge on runs ``c1`` and ``r1``: read back from the database, the wires of the clock nets
+with the tree's rule of double spacing broke that rule near their pins, and the router swept the whole block to
+repair them. The nets that keep their wires therefore route without the rule in the ECO and get it back before the
+database is written (``flow/eco_route.tcl``). On run ``r3``'s database, 18 hold buffers then routed clean in 7 min 25 s
+of detailed routing at 12 threads (``runs/hold_eco_reroute.rst``).
 
 The predictor's row flops and their 128 clock gates have two sites of padding on each side in every legalization
 (``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and each row

@@ -12,8 +12,8 @@ ECO_DONE = $(ECO_RESULTS)/6_eco.done
 FINAL_RESULTS = $(ECO_RESULTS)
 
 # Hold buffers after the RVT swaps: 0 leaves what the swaps did not mend to sign-off, with a warning. Their
-# incremental detailed route reroutes the whole block: on run r1's database, with 21 buffers, it had 1,228 violations
-# after its first pass and 1,144 after its second, about 35 minutes each at 4 threads.
+# incremental detailed route takes the tree's rule off the nets that keep their wires (flow/eco_route.tcl); on run r3's
+# database, 18 buffers routed clean in 7 min 25 s at 12 threads (runs/hold_eco_reroute.rst).
 ECO_HOLD_BUFFERS ?= 1
 # Hold margin in ps on extracted parasitics; the delay cell mends endpoints that repair_timing leaves.
 ECO_HOLD_MARGIN ?= 5
@@ -60,7 +60,7 @@ eco: final
 # and both modes are timed again on the same parasitics. Only a hold miss that is left brings in the buffer repair
 # (unless ECO_HOLD_BUFFERS=0): shift, then func, each in a session of its own, the func session on parasitics that a session in between extracted from
 # the shift session's database, because a session that extracts must not write the database. The incremental
-# router needs a full pass over the block, which took over half an hour in run c1. Setup misses in func then get
+# router still visits the whole block in its first pass, 3 min 28 s at 12 threads on run r3's database. Setup misses in func then get
 # SLVT twins on their paths (flow/vt_swap.tcl), which changes no placement or wire. The flow's final report and GDS
 # follow, and a report of both modes on the result. Each session prints its figures as FLW-0970 and FLW-0980, and
 # the stage fails on an error in any session and when a report has not given both corners of its mode. Timing that

@@ -9,7 +9,8 @@ for sign-off and 7 min for the checks and the views. It ended in::
    SIGNOFF PASS llc_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 followed by ``scan-shift passed``, ``reset-xcheck passed``, ``check-layout passed`` and ``views passed``. The
-commits after af86bd1 change comments, documents and records only.
+commits after af86bd1 change comments, documents and records, and the routing script of the hold ECO's buffer repair
+(``flow/eco_route.tcl``, review row R35), which this run did not run, since its RVT swaps mended every miss.
 
 Change against run r2
 ---------------------
@@ -136,6 +137,18 @@ Sign-off
      - 432,513 um
 
 The figures are in ``runs/signoff.csv``, written by this run's ``--record``.
+
+The power by kind (``scripts/power_split.py`` on the power check's ``instances.tsv``) is an estimate, since the
+macros have typical-only models and sign-off adds the specification's active macro power on top of theirs::
+
+   kind                 instances  Liberty mW  added mW  total mW  mW each
+   fakeram7_256x256             4       10.46     20.00     30.46     7.61
+   fakeram_256x128              2        5.14      6.00     11.14     5.57
+   fakeregfile_64x64            4       19.94      4.00     23.94     5.99
+   standard cells          135198       12.21      0.00     12.21
+   total                   135208                           77.76
+
+The standard cells' count includes taps, fill and decaps.
 
 Project checks
 --------------

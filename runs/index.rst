@@ -197,3 +197,13 @@ columns stay empty until a run reaches routing.
      - 0 router violations, DRC and LVS clean, detailed route 39 min 44 s
      - 6,347
      - Closing run r3
+   * - ``r3`` ``eco_buf``
+     - 03f4c9c (the ECO stage and sign-off on run ``r3``'s routed database)
+     - hold ECO with buffers, RVT swaps off, and full sign-off (SIGNOFF PASS)
+     - +14.7
+     - 0
+     - +7.75 (``func``), +5.25 (``shift``), sign-off at FF
+     -
+     - 0 router violations after 18 hold buffers, 7 min 25 s of detailed routing
+     - 6,348
+     - Hold ECO: why its detailed route swept the whole block

@@ -19,7 +19,9 @@ Run `r3` is one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of comm
 ECO swapped nine cells to RVT, and sign-off of the ECO's database ended in **SIGNOFF PASS** (28 checks passed, the
 rest not applicable). No item is pending (`signoff/pending` is removed). The scan shift through all eight chains, the
 four-state reset check and the layout check passed in the same run, and the views were written. The whole run took
-2 h 28 min. The commits after af86bd1 change comments, documents and records only.
+2 h 28 min. The commits after af86bd1 change comments, documents and records, and the routing script of the hold
+ECO's buffer repair (`flow/eco_route.tcl`, review row R35), which run `r3` did not run, since its RVT swaps mended
+every miss.
 
 Against run `r2`, which reached SIGNOFF PASS on a database built by two commits:
 - Detailed routing took 39 min 44 s (3 h 10 min on `r2`). The predictor's 256 row clock nets are now routed with the
@@ -56,7 +58,7 @@ power and IR drop. The sign-off figures of run `r3` are recorded in `runs/signof
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (R1 to R34), the Murphi models (`make model`), the RTL at full size,
+Closed: the specification and its review table (R1 to R35), the Murphi models (`make model`), the RTL at full size,
 the self-checking bench (12 runs, 100% of lines and branches, every mutant caught, 24 of 24 gate-level runs), the
 workload across the queue-depth range, the seven-layer platform and its check, constraints for `func` and `shift`,
 and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold, removal and clock slew met in both modes at every
@@ -65,10 +67,9 @@ netlist, and the four-state reset check and the layout check pass. The `scan_out
 run takes about 2.5 hours at 12 threads.
 
 Open:
-- The hold ECO's buffer repair: its detailed route reroutes the whole block. On run `r1`'s database, with 21 buffers,
-  it had 1,228 violations after its first pass and 1,144 after its second, 35 minutes each at 4 threads. Run `r3`
-  needed none (the RVT swaps mended every miss). `make signoff ECO_HOLD_BUFFERS=0` leaves misses after the RVT swaps
-  to sign-off.
+- The hold ECO's buffer repair is not part of a full `make signoff` run yet: run `r3` needed none, since the RVT swaps
+  mended every miss. Its reroute, which swept the whole block before (review row R35), was tested on `r3`'s routed
+  database with the swaps off: 18 buffers routed clean in 7 min 25 s at 12 threads (`runs/hold_eco_reroute.rst`).
 - The timing models' clock-to-output arcs: `make views-check` passes the 14 setup and hold arcs of the TT model and
   fails 10 of 14 clock-to-output arcs (run `r3`): all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and
   three late arcs read early, by up to 9.1 ps (`cmd_set[0]`). `write_timing_model` leaves out the wire from each
