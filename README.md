@@ -92,7 +92,7 @@ lists. Its layout, netlist and views come from run `r1` (`runs/full_run_r1.rst`)
 fresh clone of f94f0a6 with 12 threads in 3 h 31 min to the routed GDS. Sign-off ran on that database at
 6d4c586, and the project's checks and the views at e28be5a, whose changes since f94f0a6 do not touch the stages
 that built it. `signoff run signoff/llc_tag.toml --release` was not run, since
-items are open. Run `r2` (see Status) came after the release and is not part of it.
+items are open. Runs `r2` and `r3` (see Status) came after the release and are not part of it.
 
 ## Using it
 
