@@ -4,10 +4,12 @@ Design review
 
 Before design work the plan was checked against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
-implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
-a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule before run ``r3``, and row R35 from the hold ECO's reroute. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
-now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
+implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come
+from a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
+shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule
+before run ``r3``, and row R35 from the hold ECO's reroute. Rows R36 and R37 stood open, without a number, until runs
+covered them. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the
+change now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +308,17 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        the default spacing only, which sign-off's ``routing`` check holds them to.
      - the ECO stage with the RVT swaps off on run ``r3``'s database, flow variant ``eco_buf``
        (``runs/hold_eco_reroute.rst``)
-   * - Open
+   * - R36
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree
        exists.
-     - open
+     - serious
      - The sequencer registers are placed at the east edge with strong drivers. After the tree of run ``base`` the east
-       port registers lie within +17.5 ps (SS) and -6.0 ps (FF) of the mean arrival, against 55 ps allowed.
-     - the flow's clock report of run ``base`` and sign-off's ``clocks`` check, which passes on run ``base`` at
-       6afbb2b (east registers within +5.0 / -13.9 ps of the mean)
-   * - Open
+       port registers lay within +17.5 ps (SS) and -6.0 ps (FF) of the mean arrival, against 55 ps allowed.
+     - sign-off's ``clocks`` and ``slack`` checks on run ``rel11`` (release 1.1): the 180 port registers of ``clk``
+       lie within 23.9 ps of the mean arrival at SS (55.6 ps allowed), and the sequencer outputs meet their budget
+       with +113.4 ps at SS (``cmd_writeback``)
+   * - R37
      - The VSS feed pads start 50 um from the die's corner, half a pitch after VDD's, so the west 45.6 um of the core
        has no VSS feed. With M6 straps of 0.288 um every 5.4 um, the plan's drop estimate for VSS is at least 23.5 mV
        against 17.5 mV at the assumed 60 mW.
@@ -325,4 +328,4 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
      - sign-off's drop analysis of run ``base`` at 6afbb2b at the workload's 77.5 mW: 25.3 mV (3.62%) on VDD and
        23.9 mV (3.42%) on VSS, over the 2.5% limit, worst at bank 0's predictor macros. The grid was redesigned
        from that (rows R20 and R28, *llc_tag implementation plan*, section Power grid). Run ``r1`` meets the limit
-       with it (VSS 2.03%).
+       with it (VSS 2.03%), and so does run ``rel11`` (release 1.1): VSS 2.02% (14.2 mV), VDD 1.92% (13.4 mV).

@@ -207,3 +207,24 @@ columns stay empty until a run reaches routing.
      - 0 router violations after 18 hold buffers, 7 min 25 s of detailed routing
      - 6,348
      - Hold ECO: why its detailed route swept the whole block
+   * - ``rel11``
+     - a16fe59 (release 1.1)
+     - one ``make signoff`` from a fresh clone, then ``--release``: GDS, RVT hold ECO, full sign-off (SIGNOFF PASS),
+       the project's checks, and the release bars (SIGNOFF PASS, 29 passed)
+     - +14.6
+     - 0
+     - +2.04 (``func``), +2.60 (``shift``), sign-off at FF
+     -
+     - 0 router violations, DRC and LVS clean, detailed route 32 min 32 s
+     - 6,347
+     - Release run rel11 (release 1.1)
+   * - ``area``
+     - a16fe59 with ``ABC_AREA=1``
+     - detailed placement (``rtl`` proves every point; outline above its goal, not taken)
+     - +74.6
+     - 0
+     - -10.2
+     - 0.193
+     -
+     - 6,180
+     - Undecided compare points of the rtl check
