@@ -505,6 +505,23 @@ coordinates of run ``base`` the west and east pins lie between 118.2 and 161.1 u
      -
      - the macro band
 
+Every output is driven by a port buffer of its own, which takes the specification's 10 fF. The flow inserts these
+buffers at global placement and leaves a quarter of them beside the outputs' drivers, so that the wire to the pin
+hangs on the buffer, where the timing model's clock-to-output tables leave it out. In run ``r3`` that wire took up to
+64.5 ps at TT (``cmd_src[5]``, four outputs above 41 ps). After global placement, ``flow/port_buffers.tcl`` therefore
+moves each port buffer to the free row site nearest its pin, 2 to 3.5 um from it, and fixes it there (``FIRM``).
+Detailed placement then leaves it in place and the repairs do not remove it, though they may resize it. The long wire
+lies in front of the buffer, where the repairs can still buffer it. A buffer that moves more than 10 um leaves a
+second one in its old place to drive the wire, because the driver beside it was sized for a short net. In a trial
+without it, a flop's ``INVx1`` drove the 120 um to ``cmd_set[2]`` and saw 319 ps of slew at SS at global routing,
+against the 320 ps limit. With both buffers, global routing of run ``ports`` left at most 2.1 ps of port wire at TT
+and 181 ps of slew on the wires in front at SS, and the ``cmd_*`` outputs kept +105 ps at SS.
+
+Both buffers are ``BUFx4f``. With a 20 ps input into 11 fF (the load and a few um of wire) at SS it switches in 34 ps
+with a 37 ps transition, where the flow's ``BUFx2`` takes 49 ps with 68 ps. Its 1.0 fF of input is small beside the
+wire in front of it. The ``scan_out`` buffers keep ``dont_touch`` through global placement's buffer removal and lose
+it at this step, since it would stop their resizing and the Vt ECO's swaps.
+
 
 Power grid
 ==========

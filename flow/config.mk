@@ -61,6 +61,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/feed_pins.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/row_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -207,3 +207,13 @@ columns stay empty until a run reaches routing.
      - 0 router violations after 18 hold buffers, 7 min 25 s of detailed routing
      - 6,348
      - Hold ECO: why its detailed route swept the whole block
+   * - ``ports``
+     - af86bd1 with ``flow/port_buffers.tcl`` (floorplan and pin placement of af86bd1)
+     - global route (3 threads)
+     - +3.8 at global route
+     - 0
+     - +13.3 at global route
+     -
+     -
+     - 6,367
+     - Output port buffers at the pins

@@ -74,7 +74,9 @@ Open:
   fails 10 of 14 clock-to-output arcs (run `r3`): all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and
   three late arcs read early, by up to 9.1 ps (`cmd_set[0]`). `write_timing_model` leaves out the wire from each
   output's last cell to the port (up to 64.5 ps on `r3`, at `cmd_src[5]`) and has late arcs only.
-  `doc/integration.rst` says how a parent level allows for it, and `runs/views_readback.rst` has the causes.
+  `doc/integration.rst` says how a parent level allows for it, and `runs/views_readback.rst` has the causes. The
+  port buffers now sit at their pins, and at global routing no port wire exceeds 2.1 ps at TT (run `ports`,
+  `runs/port_buffers.rst`); no routed run has confirmed it yet.
 - An assertion that the internal resets change only at a clock edge was run once outside the bench and is not kept,
   since the bench may not name signals inside the design (review row R18).
 
