@@ -143,9 +143,9 @@ Failed and unchecked
 --------------------
 
 - Detailed routing was not run, so the routed figures after the change, and the views check on them, come from the
-  next full run. Of the checks, only the floorplan check (61 of 61 passed) and ``signoff run --early`` (lock,
-  placement, exceptions, constrained and sdc passed) ran, on the placed database. The layout check and the full
-  sign-off have not seen the change.
+  next full run. Of the checks, only the floorplan check (61 of 61 passed), ``signoff run --early`` (lock,
+  placement, exceptions, constrained and sdc passed) and the scan shift through all eight chains (7,396 flops,
+  Verilator) ran, on the placed database. The layout check and the full sign-off have not seen the change.
 - The hold ECO and the Vt swap are expected to leave the buffers in place, since the ECO locks only ``PLACED``
   cells and a ``FIRM`` cell is fixed to detailed placement, and the swap's ``swapMaster`` is refused only on
   ``dont_touch`` cells. Neither was run.
