@@ -228,3 +228,13 @@ columns stay empty until a run reaches routing.
      -
      - 6,180
      - Undecided compare points of the rtl check
+   * - ``ports``
+     - 97ddee5 (floorplan and pin placement of release run ``rel11``)
+     - global route (3 threads)
+     - +3.8 at global route
+     - 0
+     - +13.3 at global route
+     -
+     -
+     - 6,367
+     - Output port buffers at the pins
