@@ -1,11 +1,11 @@
-# Clock tree, routing and GDS after placement, then the full sign-off with the project's own checks and the
-# hand-off views
+# Clock tree, routing and GDS after placement, then the hand-off views, the full sign-off and the project's own
+# checks
 
 SIGNOFF_OUT = $(BUILD)/signoff/llc_tag
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views
+SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views-check
 
 .PHONY: cts grt route final signoff route-check
 
@@ -39,10 +39,13 @@ final: route
 route-check:
 	signoff run signoff/llc_tag.toml --only timing,layout --out $(BUILD)/signoff/route_check
 
-# Every check runs even when an earlier one fails, so that one run shows every miss.
+# Every check runs even when an earlier one fails, so that one run shows every miss. The views come first, since
+# sign-off compares them with the committed ones.
 signoff: eco
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(BUILD)/signoff/steps.txt
+	@if $(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT); then echo "views passed" >> $(BUILD)/signoff/steps.txt; \
+	else echo "views failed" >> $(BUILD)/signoff/steps.txt; fi
 	@if signoff run signoff/llc_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then echo "signoff passed" >> $(BUILD)/signoff/steps.txt; \
 	else echo "signoff failed" >> $(BUILD)/signoff/steps.txt; fi
 	@for step in $(SIGNOFF_CHECKS); do \

@@ -1,16 +1,24 @@
-# TT timing model against flat timing of the netlist: VIEW_SIDE=flat first, then VIEW_SIDE=model compares
+# Late and early timing models of one corner against flat timing of the netlist at that corner: VIEW_SIDE=flat
+# first, then VIEW_SIDE=model compares
 
 set side $::env(VIEW_SIDE)
+set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set out $::env(VIEW_CHECK_OUT)
 set platform $::env(PLATFORM_DIR)
-set model_lib $views/llc_tag_TT.lib
+set late_lib $views/llc_tag_$corner.lib
+set early_lib $views/llc_tag_${corner}_early.lib
 if {[info exists ::env(VIEW_LIB)]} {
-  set model_lib $::env(VIEW_LIB)
+  set late_lib $::env(VIEW_LIB)
 }
+if {[info exists ::env(VIEW_EARLY_LIB)]} {
+  set early_lib $::env(VIEW_EARLY_LIB)
+}
+set flat_file $out/flat_$corner.txt
 file mkdir $out
+source [file join [file dirname [info script]] views_session.tcl]
 
-# ports and the clock of each
+# inputs whose setup and hold arcs are compared, with the clock of each
 set input_ports {
   req_valid clk
   req_addr[0] clk
@@ -20,129 +28,87 @@ set input_ports {
   reg_req reg_clk
   reg_write reg_clk
 }
-set output_ports {
-  req_credit clk
-  resp_valid clk
-  resp_tag[0] clk
-  cmd_valid clk
-  cmd_set[0] clk
-  reg_ack reg_clk
-  reg_rdata[0] reg_clk
-}
-set output_load 10
 
-# Tolerance: the model's check arcs come from the same engine, netlist and parasitics and are written to 1e-5 ps,
-# so 1 ps covers rounding, the SPEF's included. An output pin of the model carries its net's own capacitance,
-# which the harness lumps onto the clock-to-output table, where the flat block has it spread along the wire: the
-# late arc may read later than flat by up to the table's rise over that capacitance, never earlier. The model has
-# late clock-to-output arcs only, so its early arc must not read later than flat, or a parent's hold check on
-# that output is optimistic.
-set rounding 1.0
+# Tolerances in ps. The models come from the same engine, netlist and parasitics and are written to 1e-5 ps, so
+# 1 ps covers rounding, the SPEF's included; an arc that is optimistic by more fails. An arc that is pessimistic by
+# more than 5% of its value or 5 ps fails too, so that no margin in bulk passes.
+set optimism_limit 1.0
+set pessimism_share 0.05
+set pessimism_floor 5.0
 
-# Both sides get the same plain constraints: ideal clocks at the ports, no derate or uncertainty, ideal drivers,
-# the SDC's output load and functional mode, as the model was written.
-proc constrain {} {
-  global input_ports output_ports output_load
-  create_clock -name clk -period 1111 [get_ports clk]
-  create_clock -name reg_clk -period 4000 [get_ports reg_clk]
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports scan_mode]
-  set_case_analysis 0 [get_ports scan_en]
-  set_drive 0 [all_inputs]
-  set_load $output_load [all_outputs]
-  foreach {port clock} $input_ports {
-    set_input_delay 0 -clock $clock [get_ports $port]
-  }
-  foreach {port clock} $output_ports {
-    set_output_delay 0 -clock $clock [get_ports $port]
-  }
-}
-
-proc worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    error "no path for $args"
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-# Setup and hold arcs at an input, clock-to-output at an output, in ps from the clock edge at the port. The model
-# has a late clock-to-output only, and the early one is compared too, because the integrating level reads hold
-# from it.
+# Setup and hold at the listed inputs, and the latest and earliest clock-to-output of every output from each clock
+# that launches it, in ps from the clock edge at the port. Lines of port, arc, clock and value.
 proc measure {} {
-  global input_ports output_ports
+  global input_ports
   set figures {}
-  foreach {port clock} $input_ports {
-    set period [get_property [get_clocks $clock] period]
-    set setup [worst_slack -from [get_ports $port] -to [get_clocks $clock] -path_delay max]
-    set hold [worst_slack -from [get_ports $port] -to [get_clocks $clock] -path_delay min]
-    lappend figures $port setup [expr {$period - $setup}] $port hold [expr {-$hold}]
-  }
-  foreach {port clock} $output_ports {
-    set period [get_property [get_clocks $clock] period]
-    set late [worst_slack -from [get_clocks $clock] -to [get_ports $port] -path_delay max]
-    set early [worst_slack -from [get_clocks $clock] -to [get_ports $port] -path_delay min]
-    lappend figures $port clock_to_output_max [expr {$period - $late}] $port clock_to_output_min $early
-  }
-  return $figures
-}
-
-# cell libraries at TT, as the views were written
-proc read_cell_libraries {platform} {
-  foreach vt {LVT RVT SLVT} {
-    foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_TT_nldm_*.lib*] {
-        read_liberty $lib
+  foreach {name clock} $input_ports {
+    set port [get_ports $name]
+    set clock [get_clocks $clock]
+    set_input_delay 0 -clock $clock $port
+    foreach {arc path_delay} {setup max hold min} {
+      set slacks [lmap path [worst_paths -from $port -to $clock -path_delay $path_delay] {get_property $path slack}]
+      if {[llength $slacks] == 0} {
+        error "no $arc check from $name at [get_name $clock]"
       }
+      set slack [tcl::mathfunc::min {*}$slacks]
+      set value [expr {$arc eq "setup" ? [get_property $clock period] - $slack : -$slack}]
+      lappend figures [list $name $arc [get_name $clock] $value]
+    }
+    unset_input_delay -clock $clock $port
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach clock [all_clocks] {
+      set_output_delay 0 -clock $clock $port
+      foreach {arc path_delay} {clock_to_output_max max clock_to_output_min min} {
+        set arrivals {}
+        foreach path [worst_paths -from $clock -to $port -path_delay $path_delay] {
+          lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+        if {[llength $arrivals] > 0} {
+          lappend figures [list [get_full_name $port] $arc [get_name $clock] [tcl::mathfunc::$path_delay {*}$arrivals]]
+        }
+      }
+      unset_output_delay -clock $clock $port
     }
   }
-  foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
+  return $figures
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 
 if {$side eq "flat"} {
-  # flat netlist with the views' own parasitics
+  # flat netlist with the corner's own parasitics, under the functional SDC without the port driver and port delays
   foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
     read_lef $lef
   }
   foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
   }
-  read_cell_libraries $platform
+  read_corner_libraries $platform $corner
   read_verilog $views/llc_tag.v
   link_design llc_tag
-  set spef $views/llc_tag_TT.spef
-  if {[file exists $spef]} {
-    read_spef $spef
-  } elseif {[info exists ::env(VIEW_NO_SPEF)]} {
-    puts "no SPEF: flat timing without parasitics, as the model was written"
-  } else {
-    error "missing $spef"
-  }
-  constrain
+  read_block_sdc $::env(VIEW_SDC) func {set_driving_cell set_load set_input_delay set_output_delay}
+  set output_load [sdc_output_load]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set_load $output_load [all_outputs]
+  # after the load, which is not seen when set later
+  read_spef $views/llc_tag_$corner.spef
 
-  # own capacitance of each output net in fF: the net's total (in farads) less the port's load
-  set scene [sta::cmd_scene]
-  set file [open $out/flat_TT.txt w]
-  foreach {port clock} $output_ports {
-    set net [get_nets $port]
-    set own [expr {[$net capacitance $scene max] * 1e15 - $output_load}]
-    if {$own <= 0} {
-      error "output net $port has no capacitance of its own ($own fF)"
-    }
-    puts $file "$port own_capacitance $own"
+  set file [open $flat_file w]
+  puts $file "load $output_load"
+  foreach clock [all_clocks] {
+    puts $file "clock [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]] [get_property $clock period]"
   }
-  foreach {port arc value} [measure] {
-    puts $file "$port $arc $value"
+  foreach figure [measure] {
+    puts $file $figure
   }
   close $file
-  puts "flat figures in $out/flat_TT.txt"
+  puts "flat figures in $flat_file"
 
-  # Wire from each output's last cell to its port, which the model's clock-to-output tables leave out. Every
-  # output gets an output delay on its own clock, so that each has a path.
+  # Wire from each output's last cell to its port, worst first. Every output gets an output delay on its own
+  # clock, so that each has a path.
   set wires {}
   foreach port [get_ports -filter "direction == output"] {
     set name [get_full_name $port]
@@ -158,7 +124,7 @@ if {$side eq "flat"} {
     set arrival [get_property [lindex $points end] arrival]
     lappend wires [list $name [format %.2f [expr {$arrival - $driver}]] [get_full_name [get_property [lindex $points end-1] pin]]]
   }
-  set file [open $out/port_wires_TT.txt w]
+  set file [open $out/port_wires_$corner.txt w]
   foreach wire [lsort -real -decreasing -index 1 [lsearch -all -inline -not -index 1 $wires none]] {
     puts $file [join $wire " "]
   }
@@ -166,13 +132,40 @@ if {$side eq "flat"} {
     puts $file [join $wire " "]
   }
   close $file
-  puts "port wires, worst first, in $out/port_wires_TT.txt"
+  puts "port wires, worst first, in $out/port_wires_$corner.txt"
   exit 0
 }
 
-# harness: the block as one Liberty cell with its LEF abstract, every pin on a top port of the same name
+# flat figures, clocks and load
+set file [open $flat_file]
+set flat [dict create]
+set clocks {}
+foreach line [split [string trim [read $file]] \n] {
+  switch -glob -- "[lindex $line 0] [llength $line]" {
+    "load 2" {
+      set output_load [lindex $line 1]
+    }
+    "clock 4" {
+      lappend clocks [lrange $line 1 end]
+    }
+    "* 4" {
+      dict set flat [lrange $line 0 2] [lindex $line 3]
+    }
+    default {
+      error "unparsed line in flat figures: $line"
+    }
+  }
+}
+close $file
+if {![info exists output_load] || [llength $clocks] == 0} {
+  error "no load or no clock in $flat_file"
+}
+
+# harness: the block as one Liberty cell with its LEF abstract, every pin on a top port of the same name; the late
+# model times maximum paths and setup, the early model minimum paths and hold
 read_lef $views/llc_tag.lef
-read_liberty $model_lib
+read_liberty -max $late_lib
+read_liberty -min $early_lib
 set master [[[ord::get_db] findLib llc_tag] findMaster llc_tag]
 set widths [dict create]
 set directions [dict create]
@@ -207,51 +200,64 @@ puts $file "  llc_tag u_block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 
+# the same plain constraints as the flat side, without derates, which the models carry
 read_verilog $harness
 link_design llc_tag_harness
-constrain
-set model [measure]
-
-# model against flat
-set file [open $out/flat_TT.txt]
-set flat [dict create]
-foreach line [split [string trim [read $file]] \n] {
-  if {[llength $line] != 3} {
-    error "unparsed line in flat figures: $line"
-  }
-  dict set flat "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
+foreach clock $clocks {
+  lassign $clock name source period
+  create_clock -name $name -period $period [get_ports $source]
 }
-close $file
-
-# model's own tables over each output net's own capacitance
-foreach {port clock} $output_ports {
-  set_load [expr {$output_load + [dict get $flat "$port own_capacitance"]}] [get_ports $port]
-}
-set loaded [dict create]
-foreach {port arc value} [measure] {
-  dict set loaded "$port $arc" $value
+set_propagated_clock [all_clocks]
+set_load $output_load [all_outputs]
+set model [dict create]
+foreach figure [measure] {
+  dict set model [lrange $figure 0 2] [lindex $figure 3]
 }
 
+# model against flat, optimism and pessimism from the model's side
 set failures 0
-puts [format "%-14s %-20s %10s %10s %10s %10s" port arc model flat difference tolerance]
-foreach {port arc value} $model {
-  set reference [dict get $flat "$port $arc"]
-  set difference [expr {$value - $reference}]
-  set low -$rounding
-  set high $rounding
-  if {$arc eq "clock_to_output_max"} {
-    set high [expr {$rounding + abs([dict get $loaded "$port $arc"] - $value)}]
+set compared 0
+set worst [dict create]
+puts [format "%-16s %-20s %-8s %10s %10s %10s %18s" port arc clock model flat optimism pessimism_allowed]
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+  lassign $key port arc clock
+  if {![dict exists $flat $key] || ![dict exists $model $key]} {
+    puts [format "%-16s %-20s %-8s %s FAIL" $port $arc $clock \
+      [expr {[dict exists $flat $key] ? "missing from the model" : "missing from flat timing"}]]
+    incr failures
+    continue
   }
-  set tolerance $high
+  set reference [dict get $flat $key]
+  set value [dict get $model $key]
+  # Positive where the model hides time that a parent needs. A setup or hold arc is the time before or after the
+  # clock edge that the data must be stable, so it is optimistic when it reads below flat timing, like a late
+  # clock-to-output; an early clock-to-output is optimistic when it reads above.
+  set optimism [expr {$arc eq "clock_to_output_min" ? $value - $reference : $reference - $value}]
+  set allowed [expr {max($pessimism_floor, $pessimism_share * abs($reference))}]
   set verdict ""
-  if {$difference < $low || $difference > $high} {
+  if {$optimism > $optimism_limit || $optimism < -$allowed} {
     set verdict FAIL
     incr failures
   }
-  puts [format "%-14s %-20s %10.2f %10.2f %10.2f %10.2f %s" $port $arc $value $reference $difference $tolerance $verdict]
+  incr compared
+  if {![dict exists $worst $arc]} {
+    dict set worst $arc [list $optimism $port $optimism $port]
+  }
+  lassign [dict get $worst $arc] most most_port least least_port
+  if {$optimism > $most} {
+    lassign [list $optimism $port] most most_port
+  }
+  if {$optimism < $least} {
+    lassign [list $optimism $port] least least_port
+  }
+  dict set worst $arc [list $most $most_port $least $least_port]
+  puts [format "%-16s %-20s %-8s %10.2f %10.2f %10.2f %18.2f %s" $port $arc $clock $value $reference $optimism $allowed $verdict]
+}
+dict for {arc figure} $worst {
+  puts [format "%s: optimism from %.2f ps (%s) to %.2f ps (%s)" $arc {*}[lrange $figure 2 3] {*}[lrange $figure 0 1]]
 }
 if {$failures > 0} {
-  puts "views check: $failures arcs of $model_lib differ from flat timing beyond tolerance"
+  puts "views check at $corner: $failures of [dict size [dict merge $flat $model]] arcs differ from flat timing beyond tolerance"
   exit 1
 }
-puts "views check: [expr {[llength $model] / 3}] arcs of $model_lib agree with flat timing"
+puts "views check at $corner: $compared arcs of $late_lib and $early_lib agree with flat timing"

@@ -1,26 +1,18 @@
-# Hand-off views of the routed llc_tag at one corner: Liberty timing model, SPEF, netlist and LEF abstract, or
-# with VIEW_MODE the SDC of that mode. Each corner runs in a session of its own, because with several corners
-# loaded every view gets the slow clock-to-output.
+# Hand-off views of the routed llc_tag at one corner: late and early Liberty timing models, SPEF, netlist and LEF
+# abstract, or with VIEW_MODE the SDC of that mode. Each corner runs in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
 
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
+set work $::env(VIEW_WORK)
 set platform $::env(PLATFORM_DIR)
-file mkdir $out
+set run $::env(VIEW_RUN)
+file mkdir $out $work
+source [file join [file dirname [info script]] views_session.tcl]
 
 read_db $::env(VIEW_ODB)
 
-# cells and macros at this corner; macros have a typical view only
-# RVT comes too, since the SDC's port driver is an RVT buffer, and SLVT for the cells that the ECO swaps.
-foreach vt {LVT RVT SLVT} {
-  foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_libraries $platform $corner
 
 # every cell with signals must have a timing view here, or its arcs are missing from the model
 set missing {}
@@ -37,56 +29,230 @@ if {[llength $missing] > 0} {
   error "[llength $missing] instances without a timing view at $corner, of [lsort -unique $missing]"
 }
 
+# Text files that sign-off compares with the committed views line by line get a fixed header, without the run.
+proc prepend_header {file header} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $header
+  puts -nonewline $channel $text
+  close $channel
+}
+
 # constraints of one mode as signed off, driver included, in a session of their own
 if {[info exists ::env(VIEW_MODE)]} {
-  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+  set mode $::env(VIEW_MODE)
+  set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc $out/llc_tag_$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $out/llc_tag_$mode.sdc
+  prepend_header $out/llc_tag_$mode.sdc "# llc_tag constraints in $mode mode, written by scripts/write_views.tcl from flow/llc_tag.sdc on the\
+    routed database\n# The run that wrote the committed copy is named in runs/views.txt."
   exit
 }
 
 # parasitics from the seven-layer extraction rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/llc_tag_$corner.spef
+set spef $out/llc_tag_$corner.spef
+write_spef $spef
 # extract_parasitics fills the database only; timing reads them from the SPEF
-read_spef $out/llc_tag_$corner.spef
+read_spef $spef
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $out/llc_tag.lef
+  prepend_header $out/llc_tag.lef "# llc_tag abstract, written by scripts/write_views.tcl from the routed database\n#\
+    The run that wrote the committed copy is named in runs/views.txt."
   write_verilog $out/llc_tag.v
 }
 
-# Functional constraints without the SDC's port driver and output load, because write_timing_model counts both
-# into every arc (the load on top of each index of the clock-to-output tables), and the integrating level brings
-# its own. A later set_drive 0 or set_load 0 leaves the SDC's figures in force, so both commands are skipped while
-# the SDC is read.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-foreach command {set_driving_cell set_load} {
-  rename $command sdc_$command
-  proc $command {args} {}
-}
-read_sdc $::env(VIEW_SDC)
-foreach command {set_driving_cell set_load} {
-  rename $command {}
-  rename sdc_$command $command
-}
+# Functional constraints without the SDC's port driver, output load and port delays. write_timing_model counts
+# driver and load into every arc (the load on top of each index of the clock-to-output tables), and the
+# integrating level brings its own.
+read_block_sdc $::env(VIEW_SDC) func {set_driving_cell set_load set_input_delay set_output_delay}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name llc_tag_$corner $out/llc_tag_$corner.lib
+set raw $work/llc_tag_${corner}_raw.lib
+write_timing_model -library_name llc_tag_$corner $raw
 
-# model header
-set lib_file [open $out/llc_tag_$corner.lib]
-set lib_text [read $lib_file]
-close $lib_file
-set lib_file [open $out/llc_tag_$corner.lib w]
-puts $lib_file "/* llc_tag at $corner in functional mode, with ideal port drivers, no output load beyond each table's index,
-   and without derates."
-puts $lib_file "   Arcs through the SRAM macros (fakeram7_256x256, fakeram_256x128, fakeregfile_64x64) rest on their"
-puts $lib_file "   typical-only models and are estimates. write_timing_model leaves out the SDC's derates, so the"
-puts $lib_file "   10% that the block's own sign-off puts on those macros is not in these arcs. */"
-puts -nonewline $lib_file $lib_text
-close $lib_file
+# Arcs of the raw model, {pin related_pin timing_type rise|fall} for each table, and each pin's capacitance
+set channel [open $raw]
+set raw_lines [split [read $channel] \n]
+close $channel
+set arcs {}
+set capacitance [dict create]
+foreach line $raw_lines {
+  if {[regexp {^\s*(bus|pin)\("([^"]+)"\)} $line -> group name]} {
+    set pin [expr {$group eq "pin" ? $name : ""}]
+  } elseif {[regexp {^\s*capacitance : ([-0-9.e]+);} $line -> value] && [info exists pin] && $pin ne ""} {
+    dict set capacitance $pin $value
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\(} $line -> first second]
+            && $type ni {min_clock_tree_path max_clock_tree_path}} {
+    lappend arcs [list $pin $related $type [expr {$first eq "cell" ? $second : $first}]]
+  }
+}
+
+# Every arc again with the SDC's derates, which write_timing_model leaves out, and clock-to-output at the earliest
+# arrival as well as at the latest, where the model has only the latest. Outputs carry the SDC's load, and the SPEF
+# is read again because a load set after timing has run is not seen until then.
+set output_load [sdc_output_load]
+set_load $output_load [all_outputs]
+read_spef $spef
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+
+# latest or earliest arrival at an output, in ps after the launching edge at the clock port
+proc clock_to_output {port clock rf side} {
+  set_output_delay 0 -clock $clock $port
+  set arrivals {}
+  foreach path [worst_paths -rise_from $clock -${rf}_to $port -path_delay $side] {
+    lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+  }
+  unset_output_delay -clock $clock $port
+  if {[llength $arrivals] == 0} {
+    error "no $side path from [get_name $clock] to [get_full_name $port] ($rf)"
+  }
+  return [tcl::mathfunc::$side {*}$arrivals]
+}
+
+# setup or hold margin at an input, in ps before or after the capturing edge at the clock port
+proc check_margin {port clock rf side} {
+  set_input_delay 0 -clock $clock $port
+  set slacks {}
+  foreach path [worst_paths -${rf}_from $port -to $clock -path_delay $side] {
+    lappend slacks [get_property $path slack]
+  }
+  unset_input_delay -clock $clock $port
+  if {[llength $slacks] == 0} {
+    error "no $side check from [get_full_name $port] ($rf) at [get_name $clock]"
+  }
+  set slack [tcl::mathfunc::min {*}$slacks]
+  return [expr {$side eq "max" ? [get_property $clock period] - $slack : -$slack}]
+}
+
+set figures [dict create]
+foreach arc $arcs {
+  lassign $arc pin related type rf
+  if {![dict exists $clock_of $related]} {
+    error "$pin: arc from $related, which is no clock port"
+  }
+  set clock [dict get $clock_of $related]
+  switch $type {
+    rising_edge {
+      foreach side {max min} {
+        dict set figures "$pin $related rising_edge_$side $rf" [clock_to_output [get_ports $pin] $clock $rf $side]
+      }
+    }
+    setup_rising {
+      dict set figures "$pin $related $type $rf" [check_margin [get_ports $pin] $clock $rf max]
+    }
+    hold_rising {
+      dict set figures "$pin $related $type $rf" [check_margin [get_ports $pin] $clock $rf min]
+    }
+    default {
+      error "$pin: arc of type $type, which the views do not measure"
+    }
+  }
+}
+
+# table value at a load, linear between the indices and along the outer segment beyond them, as the timer reads it
+proc table_value {indices values load} {
+  if {[llength $indices] < 2} {
+    return [lindex $values 0]
+  }
+  set i 0
+  while {$i < [llength $indices] - 2 && $load > [lindex $indices $i+1]} {
+    incr i
+  }
+  lassign [lrange $indices $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# The raw model with every delay and check value measured above. A clock-to-output table keeps its slope over load
+# and is moved to the measured arrival at the pin's own capacitance plus the SDC's load.
+proc write_model {file library side header} {
+  global raw_lines figures capacitance output_load corner
+  set channel [open $file w]
+  puts $channel $header
+  set table ""
+  foreach line $raw_lines {
+    if {[regexp {^\s*(bus|pin)\("([^"]+)"\)} $line -> group name]} {
+      set pin $name
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
+      set indices {}
+      # the clock pin's insertion delay, for the integrating level's tree, stays as written
+      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        set table ""
+      }
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> list]} {
+      set indices [lmap value [split $list ,] {string trim $value}]
+    } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent list]} {
+      set values [lmap value [split $list ,] {string trim $value}]
+      set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      set key [expr {$type eq "rising_edge" ? "$pin $related rising_edge_$side $rf" : "$pin $related $type $rf"}]
+      if {$type ni {rising_edge setup_rising hold_rising} || ![dict exists $figures $key]} {
+        error "$corner model: no measured value for $key"
+      }
+      set measured [dict get $figures $key]
+      if {$type eq "rising_edge"} {
+        set raw_value [table_value $indices $values [expr {[dict get $capacitance $pin] + $output_load}]]
+        if {$side eq "max" && $measured < $raw_value - 0.01} {
+          error "$corner model: $key measured at $measured ps, earlier than write_timing_model's $raw_value ps"
+        }
+        set values [lmap value $values {expr {$value + $measured - $raw_value}}]
+      } else {
+        if {$measured < [lindex $values 0] - 0.01} {
+          error "$corner model: $key measured at $measured ps, below write_timing_model's [lindex $values 0] ps"
+        }
+        set values [list $measured]
+      }
+      set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] ,]\");"
+      set table ""
+    }
+    puts $channel $line
+  }
+  close $channel
+}
+
+set late_header "/* llc_tag at $corner in functional mode, late model for maximum delays and setup checks, from run $run.
+   Written by scripts/write_views.tcl on the routed database. Every arc carries the derates of flow/llc_tag.sdc, so
+   the integrating level applies none to this cell. Clock-to-output is the latest arrival at the port, exact with
+   $output_load fF beyond the pin's own capacitance. The early model llc_tag_${corner}_early.lib gives the earliest.
+   Arcs through the SRAM macros (fakeram7_256x256, fakeram_256x128, fakeregfile_64x64) rest on their typical-only
+   models. */"
+set early_header "/* llc_tag at $corner in functional mode, early model for minimum delays and hold checks, from run $run.
+   Written by scripts/write_views.tcl on the routed database. Every arc carries the derates of flow/llc_tag.sdc, so
+   the integrating level applies none to this cell. Clock-to-output is the earliest arrival at the port, exact with
+   $output_load fF beyond the pin's own capacitance. Setup and hold arcs equal those of the late model
+   llc_tag_$corner.lib. Arcs through the SRAM macros (fakeram7_256x256, fakeram_256x128, fakeregfile_64x64) rest on
+   their typical-only models. */"
+write_model $out/llc_tag_$corner.lib llc_tag_$corner max $late_header
+write_model $out/llc_tag_${corner}_early.lib llc_tag_${corner}_early min $early_header
+
+# measured figures, for the record
+set channel [open $work/llc_tag_${corner}_arcs.txt w]
+dict for {key value} $figures {
+  puts $channel "$key [format %.3f $value]"
+}
+close $channel

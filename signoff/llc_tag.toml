@@ -38,6 +38,20 @@ sdc = ["flow/llc_tag.sdc"]
 name = "shift"
 sdc = ["flow/llc_tag.sdc"]
 
+# Hand-off views, written by make views ahead of sign-off from the database under judgement. Liberty headers name
+# the run that wrote them; the LEF and SDC headers name none, so that a rebuild under another run equals them.
+[[rebuilt]]
+committed = "views/llc_tag.lef"
+built = "build/views/llc_tag.lef"
+
+[[rebuilt]]
+committed = "views/llc_tag_*.lib"
+built = "build/views/llc_tag_*.lib"
+
+[[rebuilt]]
+committed = "views/llc_tag_*.sdc"
+built = "build/views/llc_tag_*.sdc"
+
 # tag, count and predictor arrays
 [[macro]]
 name = "fakeram7_256x256"
