@@ -186,20 +186,67 @@ change to a copy and must see the check fail.
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed database: the GDS, a LEF abstract, the netlist, a Liberty timing
-model and a SPEF for each of SS, TT and FF, and the SDC of each mode (``llc_tag_func.sdc``, ``llc_tag_shift.sdc``).
-Each corner is written in an OpenROAD session of its own, because with several corners loaded every model gets the
-slow corner's clock-to-output. The models are written with ideal port drivers and without the SDC's output load,
-and the chip adds its own.
+``make views`` builds the views from the routed database: the GDS, a LEF abstract, the netlist, and for each of SS,
+TT and FF a SPEF and two Liberty timing models, and then the SDC of each mode (``llc_tag_func.sdc``,
+``llc_tag_shift.sdc``). Each corner is written in an OpenROAD session of its own, because with several corners
+loaded every model gets the slow corner's clock-to-output.
+
+The LEF, the six Liberty files and the two SDC files are kept under ``views/``. ``make signoff`` writes the views
+before sign-off runs, and sign-off's rebuilt check compares them with the committed ones: Liberty figures within 1%
+or 0.5 ps, and the LEF and SDC exactly. The GDS, the netlist and the SPEFs stay in ``build/views``, and ``make
+views`` writes their SHA-256 to ``build/views/llc_tag.sha256`` for the release record. After a release run, ``make
+views-update VIEWS_RUN=NAME`` copies its views into ``views/`` and writes ``runs/views.txt`` with the run's name and
+those checksums. The Liberty headers name the run too, since sign-off skips Liberty comments. The LEF and SDC
+headers name only the generator, because their comments are compared. A change that moves the views fails the
+rebuilt check until its views are committed in this way. The SPEF checksums change with every rebuild, since each
+SPEF carries the time it was written, and those of the GDS and the netlist do not.
+
+
+Timing models
+-------------
+
+Each corner has a late model for maximum delays and setup checks (``llc_tag_SS.lib``) and an early model for
+minimum delays and hold checks (``llc_tag_SS_early.lib``). Their setup and hold arcs are the same. In OpenSTA or
+OpenROAD the chip reads both::
+
+    read_liberty -corner SS -max views/llc_tag_SS.lib
+    read_liberty -corner SS -min views/llc_tag_SS_early.lib
+
+Every arc already carries the block's own derates (5% on cells and nets, 10% on the SRAM macros), so the chip must
+not derate the block again. It sets ``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on the block's instance,
+with a reason in its own sign-off. A chip that keeps its global derate on the block is about 5% pessimistic on the
+clock-to-output arcs, never optimistic.
+
+We derate inside the models rather than leave the derates to the chip, because the chip can only scale a whole arc
+by one factor. A setup arc is late data less early capture clock, and a hold arc the reverse, so no single factor
+gives the block's own figure. A global ``set_timing_derate`` in OpenSTA leaves check arcs alone, so underated
+setup and hold arcs would be optimistic by 5% of the data and clock delays. The macros' 10% is a second factor that the
+chip cannot apply to part of an arc. The early model is needed in either case, since ``write_timing_model`` writes
+the latest clock-to-output only.
+
+The models are written from the functional SDC without its port driver, output load and port delays.
+``write_timing_model`` gives the pins, their capacitances and the shape of each table, and ``scripts/write_views.tcl``
+then measures every arc again in the same session with the SDC's derates and its 10 fF output load. Setup and hold
+arcs take the measured margins. Each clock-to-output table is moved, at its own slope, so that it reads the measured
+latest (late model) or earliest (early model) arrival at the pin's own capacitance plus 10 fF, which is the
+capacitance the chip's timer looks up with the specified load.
+
+Clock-to-output is therefore exact at 10 fF. At another load the table keeps the slope of the last cell, but the
+resistance of the wire from that cell to the pin times the extra load is missing, so a chip that loads an output far
+beyond 10 fF must time the block flat with its netlist and SPEF.
+
+Tools that take one Liberty file per corner, such as a hardened block's ``lib`` in sign-off, cannot tell early from
+late. Given the late model at SS and TT and the early one at FF, they time setup at SS and hold at FF right, but hold
+at SS and TT and setup at FF are optimistic on the block's outputs by the difference between the two models. On run
+``rel11``'s database that difference was 41 to 92 ps at SS, 26 to 62 ps at TT and 18 to 52 ps at FF, so such a
+tool's hold result at SS and TT says nothing about the block's outputs.
 
 The SRAM macros have typical-only timing models. Arcs through them are estimates at every corner, and the header of
-each Liberty file says so. The models do not carry the SDC's derates, so the chip applies its own.
+each Liberty file says so.
 
-``make views-check`` reads the TT model into a small harness and compares its port arcs with the flat netlist's
-timing at TT under the same SPEF. The setup and hold arcs at the inputs agree to 0.01 ps. The clock-to-output arcs
-do not, for two reasons in ``write_timing_model``. Its table for an output is the last cell's own delay table, so the
-wire from that cell to the port is missing (up to 64.5 ps at ``cmd_src[5]`` on run ``r3``, listed per output by the
-check). It also has late arcs only, so its early clock-to-output can be later than the flat figure (up to 11.3 ps at
-``reg_ack`` on run ``r3``). A chip
-that times against the model must add each output's port wire for setup and allow the early difference for hold,
-or time the block flat with its netlist and SPEF. The read-back record in ``runs/`` gives the figures.
+``make views-check`` reads each corner's two models into a small harness and compares them with flat timing of the
+netlist at the same corner, under that corner's SPEF and the SDC's derates: the latest and earliest clock-to-output
+of every output and the setup and hold arcs of seven inputs. An arc fails if it is optimistic by more than 1 ps,
+or pessimistic by more than 5% of its value or 5 ps, whichever is larger. ``make views-check-bad`` must see it fail
+on a model with one setup arc or one clock-to-output table changed. The read-back record in ``runs/`` gives the
+figures of each run.

@@ -70,11 +70,12 @@ Open:
 - The hold ECO's buffer repair is not part of a full `make signoff` run yet: run `r3` needed none, since the RVT swaps
   mended every miss. Its reroute, which swept the whole block before (review row R35), was tested on `r3`'s routed
   database with the swaps off: 18 buffers routed clean in 7 min 25 s at 12 threads (`runs/hold_eco_reroute.rst`).
-- The timing models' clock-to-output arcs: `make views-check` passes the 14 setup and hold arcs of the TT model and
-  fails 10 of 14 clock-to-output arcs (run `r3`): all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and
-  three late arcs read early, by up to 9.1 ps (`cmd_set[0]`). `write_timing_model` leaves out the wire from each
-  output's last cell to the port (up to 64.5 ps on `r3`, at `cmd_src[5]`) and has late arcs only.
-  `doc/integration.rst` says how a parent level allows for it, and `runs/views_readback.rst` has the causes.
+- The committed views under `views/` are placeholders written from run `rel11`'s database (`runs/views.txt`). The
+  release's own views come from its full run, whose sign-off fails the rebuilt check until they are committed with
+  `make views-update`. On `rel11`'s database `make views-check` passes all 230 compared arcs of the late and early
+  models at SS, TT and FF (`runs/views_readback.rst`). The models are exact at the specified 10 fF output load only,
+  and tools that take one Liberty file per corner cannot use the early models (`doc/integration.rst`, section Timing
+  models).
 - An assertion that the internal resets change only at a clock edge was run once outside the bench and is not kept,
   since the bench may not name signals inside the design (review row R18).
 
@@ -108,19 +109,21 @@ through the placed netlist.
 
 The full build:
 
-    make signoff SIGNOFF_FLAGS=--record
-    make views
-    make views-check
+    make signoff SIGNOFF_FLAGS=--record VIEWS_RUN=NAME
 
 `make signoff` builds every stage from RTL to GDS (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `final`), runs the hold ECO on the routed database (`make eco`, flow variant `eco`: RVT swaps on hold misses, then
-hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), the full sign-off on the ECO's
-database and then the project's own checks: the scan shift through all eight chains of the final netlist, the
-four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the hand-off views.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the GDS, the LEF abstract, the netlist, a
-Liberty model and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, and `make views-check`
-compares the TT model with the flat netlist. `make readme-picture` draws the picture above, `make model` runs the
-Murphi models, and `make queue-depth-cells` synthesizes the design at each queue depth.
+hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), writes the hand-off
+views from the ECO's database (`make views`), runs the full sign-off on that database, which compares the views with
+the committed ones, and then the project's own checks: the scan shift through all eight chains of the final netlist,
+the four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the read-back
+of the timing models (`make views-check`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `VIEWS_RUN` names
+the run in the Liberty headers. `make views` writes the GDS, the LEF abstract, the netlist, late and early Liberty
+models and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, with the SHA-256 of the GDS,
+netlist and SPEFs. `make views-check` compares every corner's models with flat timing of the netlist, and
+`make views-update VIEWS_RUN=NAME` copies a release run's views into `views/`. `make readme-picture` draws the
+picture above, `make model` runs the Murphi models, and `make queue-depth-cells` synthesizes the design at each queue
+depth.
 
 Results go under `build/`, which is never committed. Flow runs repeat exactly only at a fixed thread count, and
 `FLOW_THREADS` is pinned at 12 (runs up to commit ed1d2dd used 8).
