@@ -123,19 +123,21 @@ through the placed netlist.
 
 The full build:
 
-    make signoff SIGNOFF_FLAGS=--record
-    make views
-    make views-check
+    make signoff SIGNOFF_FLAGS=--record VIEWS_RUN=NAME
 
 `make signoff` builds every stage from RTL to GDS (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `final`), runs the hold ECO on the routed database (`make eco`, flow variant `eco`: RVT swaps on hold misses, then
-hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), the full sign-off on the ECO's
-database and then the project's own checks: the scan shift through all eight chains of the final netlist, the
-four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the hand-off views.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the GDS, the LEF abstract, the netlist, a
-Liberty model and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, and `make views-check`
-compares the TT model with the flat netlist. `make readme-picture` draws the picture above, `make model` runs the
-Murphi models, and `make queue-depth-cells` synthesizes the design at each queue depth.
+hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), writes the hand-off
+views from the ECO's database (`make views`), runs the full sign-off on that database, which compares the views with
+the committed ones, and then the project's own checks: the scan shift through all eight chains of the final netlist,
+the four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the read-back
+of the timing models (`make views-check`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `VIEWS_RUN` names
+the run in the Liberty headers. `make views` writes the GDS, the LEF abstract, the netlist, late and early Liberty
+models and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, with the SHA-256 of the GDS,
+netlist and SPEFs. `make views-check` compares every corner's models with flat timing of the netlist, and
+`make views-update VIEWS_RUN=NAME` copies a release run's views into `views/`. `make readme-picture` draws the
+picture above, `make model` runs the Murphi models, and `make queue-depth-cells` synthesizes the design at each queue
+depth.
 
 Results go under `build/`, which is never committed. Flow runs repeat exactly only at a fixed thread count, and
 `FLOW_THREADS` is pinned at 12 (runs up to commit ed1d2dd used 8).
