@@ -144,6 +144,68 @@ pulsed while ``clk`` runs, and it then acts on every flop of its domain at the n
 bypassed (*llc_tag interface*, section Reset and initialization).
 
 
+Spare cells
+===========
+
+The block carries spare cells for a later fix in the metal layers alone, in 36 clusters spread over the logic area,
+so that every placement row has a spare of each kind within 30 um (Manhattan). ``runs/spare_cells.txt`` lists the
+clusters and where each is laid out, and every instance and tie net of cluster N is named ``spare_N_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Cell
+     - Per cluster
+     - In the block
+     - Tied
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 72
+     - both inputs high
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 72
+     - both inputs low
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 36
+     - A1 and A2 high, B low
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 36
+     - A1 and A2 low, B high
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 72
+     - low
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 36
+     - low
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 36
+     - low
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 36
+     - D low, clock from ``clk``
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 36 each
+     -
+   * - All
+     - 13
+     - 468
+     - 396 gates and flops, 72 ties
+
+The outputs are open. The gates, ties and tie nets are dont_touch, so a fix clears that on what it rewires. Each
+spare flop is clocked from a leaf net of the ``clk`` tree through a ``BUFx4`` of its own
+(``clock_buffer_spare_N_dff_0``), so a fix rewires only its D and QN. The spare flops are on no scan chain, and one
+that a fix puts to use has no scan until it is stitched in.
+
+
 Supply feed points
 ==================
 

@@ -506,6 +506,88 @@ coordinates of run ``base`` the west and east pins lie between 118.2 and 161.1 u
      - the macro band
 
 
+Spare cells
+-----------
+
+Spare cells let a later fix to the logic be made in the metal layers alone. They are placed with the logic after
+global placement (``flow/spare_cells.tcl``), in 36 clusters that each hold eleven gates and flops and a tie cell
+for each level, 468 cells in all. The 396 gates and flops are about 1% of run ``r3``'s 40,675 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Cell
+     - Per cluster
+     - Use in a fix
+   * - ``NAND2x1``
+     - 2
+     - with ``NOR2x1`` and an inverter, any small function
+   * - ``NOR2x1``
+     - 2
+     -
+   * - ``AOI21x1``
+     - 1
+     - an AND-OR term or a 2:1 select in one cell
+   * - ``OAI21x1``
+     - 1
+     - an OR-AND term
+   * - ``INVx2``
+     - 2
+     - inversion, a changed polarity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a new wire that is long or loaded, at two strengths
+   * - ``DFFHQNx1``
+     - 1
+     - a new state bit or pipeline stage
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's tie levels
+
+All are LVT cells that the flow may use, so the flops are plain ``DFFHQNx1``, since ``SDF*`` is on the flow's
+don't-use list. Every input is tied to the level that lets the other inputs through: high on the NAND inputs, the AND
+pair of the AOI and the B input of the OAI, low elsewhere and on the flop's D. A fix can then take over one input of a
+gate and leave the rest tied, so a NAND2 also serves as an inverter. Outputs are left open. Each cluster has its own
+tie cells, so that no tie net leaves the cluster. The gates, the ties and the tie nets are dont_touch, so that repair
+leaves them as they are.
+
+Every point of a placement row has a spare of each kind within 30 um, measured in Manhattan distance, since that is
+what a new wire has to cover (``LLC_SPARE_REACH``). The reach sets the count. A column of clusters runs down the middle
+of each gap in the macro band (the compare channels, the count channels and the 8 um strips at the core's ends), with
+three clusters in each compare channel and two in every narrower gap. Above the band the clusters form a diamond
+lattice, which covers the plane in Manhattan distance, and a lattice point that falls in a predictor macro moves to
+the nearest row. The clusters are planned 4 um inside the reach, which leaves room for a cluster's own width (about
+2.5 um in each of two rows) and for legalization. At 30 um the layout needs 36 clusters. A reach of 25 um would need 53
+and one of 20 um 81, that is 1.4% and 2.2% of the cells instead of 1%.
+
+The flop's clock pin joins ``clk`` when the spares are created, so that the placed design times the flop as a
+register, but the tree is built without it. ``flow/cts_prepare.tcl`` takes the spare flops off ``clk`` with the SRAM
+clock pins, and ``flow/cts_repair.tcl`` gives each one a ``BUFx4`` of its own beside the nearest pin of a leaf net of
+the built tree. A spare flop farther than 25 um from that buffer then takes a leaf buffer like any other register. A
+fix that uses the flop rewires only its D and QN. The flops are not dont_touch, since their clock pin is moved, and a
+dont_touch flop also stops the tree builder (ODB-0370).
+
+We tried two simpler ways first, on the same placement. Left on ``clk`` as sinks of the build (run ``s1``), the 36
+flops reshaped the register tree: setup after the tree fell from +55.8 ps (run ``r3``) to +21.7 ps at SS, a west port
+register came 30.1 ps from the mean arrival, and a working register saw 70 ps of clock slew at SS in the placement
+estimate. Hung on the nearest leaf net directly (run ``s2``), spare flops up to 84 um from the driver of the nearest
+working leaf brought their wire onto it, and that leaf's registers saw up to 83 ps. With a buffer of their own (run ``s3``)
+the worst clock slew at SS is 47.2 ps in the placement estimate, against 46.1 ps without spares.
+
+The spare flops stay off the scan chains. The chains are stitched after global placement, before the spares exist,
+so the eight chains keep their 924 and 925 flops. The floorplan check accepts a plain flop named ``spare_*`` only
+while its D is on its cluster's tie and its QN open, so a spare flop that a fix puts to use counts as a flop without
+scan until it is stitched in. ``scripts/check_spares.py`` (``make spare-check``) holds the spares to the mix, the
+ties, the clock, legal placement and the reach, and ``make spare-check-bad`` must see it fail on a database with a
+cluster, a gate and a placement removed and two flops changed. ``runs/spare_cells.txt`` lists the clusters, and the
+layout picture marks them.
+
+Run ``s3`` took the design with its spares through global routing. Setup came out at +12.5 ps at SS (run ``r3``
++3.7 ps), hold at +8.5 ps at FF (+12.6 ps), with no overflow and 0.26% more wire (*Spare cells at placement and
+global routing*).
+
+
 Power grid
 ==========
 
@@ -868,6 +950,8 @@ What is measured where
      - our floorplan check in CI, on the placed design
    * - Eight chains shifting
      - our scan shift simulation through each chain
+   * - Spare cells: mix, ties, clock and reach
+     - our spare check in CI, on the placed design, and on the final one in ``make signoff``
    * - No unknown control output after reset
      - our four-state reset simulation (Icarus)
    * - Size

@@ -64,6 +64,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/row_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Spare cells go in after global placement and ahead of the resizer, which leaves their dont_touch gates alone.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export LLC_SPARE_REACH = 30
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

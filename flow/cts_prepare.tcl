@@ -22,6 +22,21 @@ foreach pin $::llc_detached_clock_pins {
 }
 utl::info FLW 940 "[llength $::llc_detached_clock_pins] SRAM and test-mux clock pins taken off clk"
 
+# The spare flops leave clk too, and cts_repair.tcl clocks each one from the built tree through a buffer of its own.
+# As sinks of the build in run s1 they reshaped the register tree: slack after the tree fell from +55.8 to +21.7 ps
+# at SS, a west port register came 30.1 ps from the mean arrival, and a working register saw 70 ps of clock slew at
+# SS in the placement estimate.
+set ::llc_spare_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend ::llc_spare_clock_pins [[$iterm getInst] getName]
+  }
+}
+foreach inst_name $::llc_spare_clock_pins {
+  [[$block findInst $inst_name] findITerm CLK] disconnect
+}
+utl::info FLW 926 "[llength $::llc_spare_clock_pins] spare flop clock pins taken off clk"
+
 source $::env(LLC_FLOW_DIR)/row_padding.tcl
 
 # tree settings

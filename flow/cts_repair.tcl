@@ -125,6 +125,62 @@ proc far_register_groups {net driver reach diameter} {
   return $groups
 }
 
+# A clock buffer at x, y fed from net, and its new output net.
+proc clock_buffer {block master name x y net} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "${name}_clock"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  return $leaf
+}
+
+# spare flops
+# Each spare flop takes a BUFx4 of its own beside the nearest pin of a leaf net of the built tree, so that a working
+# leaf sees one more buffer input and no long wire. Hung on the nearest leaf directly in run s2, spare flops up to
+# 84 um from the leaf's driver brought their wire onto it, and its registers saw up to 83 ps of clock slew at SS. A
+# spare flop farther than the leaf reach below from its buffer then takes a leaf buffer like any other register.
+set leaf_pins {}
+foreach entry [tree_nets $block [[$block findBTerm clk] getNet]] {
+  lassign $entry net driver
+  set registers 0
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list $net {*}[pin_location $iterm]]
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![regexp {^(BUF|ICG)} [$master getName]]} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaf_pins {*}$pins
+  }
+}
+set spare_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set spare_farthest 0
+foreach inst_name $::llc_spare_clock_pins {
+  set iterm [[$block findInst $inst_name] findITerm CLK]
+  lassign [pin_location $iterm] x y
+  set best ""
+  foreach pin $leaf_pins {
+    lassign $pin net pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $pin_x $pin_y]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 927 "no leaf net of clk for $inst_name"
+  }
+  lassign $best net distance pin_x pin_y
+  $iterm connect [clock_buffer $block $spare_buffer_master "clock_buffer_$inst_name" $pin_x $pin_y $net]
+  set spare_farthest [expr {max($spare_farthest, $distance)}]
+}
+utl::info FLW 928 "[llength $::llc_spare_clock_pins] spare flops clocked through a buffer each, at most\
+  [format %.1f [expr {$spare_farthest / double($micron)}]] um from a leaf net of clk"
+
 set leaf_reach [expr {25 * $micron}]
 set leaf_diameter [expr {20 * $micron}]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -154,15 +210,9 @@ foreach net $leaf_nets {
       incr sum_x $x
       incr sum_y $y
     }
-    set buffer_name "leaf_clock_buffer_$leaf_count"
+    set leaf [clock_buffer $block $leaf_master "leaf_clock_buffer_$leaf_count" \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $net]
     incr leaf_count
-    set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "${buffer_name}_clock"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
     foreach entry $group {
       set iterm [lindex $entry 0]
       $iterm disconnect
@@ -220,7 +270,6 @@ dict for {inst_name pin_names} $sram_pins {
 
   set buffer_name "sram_clock_buffer_$sram_count"
   incr sram_count
-  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   lassign [pin_location $first] x y
   set box [$inst getBBox]
   if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -228,12 +277,7 @@ dict for {inst_name pin_names} $sram_pins {
   } else {
     set x [expr {[$box xMax] + 2 * $micron}]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block "${buffer_name}_clock"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
+  set leaf [clock_buffer $block $buffer_master $buffer_name $x $y $net]
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $leaf
   }

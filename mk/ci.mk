@@ -1,13 +1,13 @@
 # Landing checks: bench, coverage, mutants and goals through signoff, the workload at each queue depth, the
-# four-state reset check, the flow through placement, early sign-off on the placed database, the floorplan check and
-# a scan shift through the placed netlist. CI calls 'make ci' on a clean checkout.
+# four-state reset check, the flow through placement, early sign-off on the placed database, the floorplan check, the
+# spare cell check and a scan shift through the placed netlist. CI calls 'make ci' on a clean checkout.
 
 CI_OUT = $(BUILD)/ci
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GOAL_CHECKS = bench,placement,goals
 
-.PHONY: ci ci-function ci-reset ci-flow ci-early ci-goals ci-floorplan ci-scan
+.PHONY: ci ci-function ci-reset ci-flow ci-early ci-goals ci-floorplan ci-spares ci-scan
 
 # The signoff checks and the queue-depth workload runs go beside the flow; their output follows once both are done.
 ci:
@@ -18,7 +18,7 @@ ci:
 	     if $(MAKE) --no-print-directory $$step >> $(CI_OUT)/function.log 2>&1; then echo "$$step passed"; \
 	     else echo "$$step failed"; fi; \
 	   done > $(CI_OUT)/function.status ) & \
-	for step in ci-reset ci-flow ci-early ci-goals ci-floorplan ci-scan; do \
+	for step in ci-reset ci-flow ci-early ci-goals ci-floorplan ci-spares ci-scan; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(CI_OUT)/steps.txt; \
 	  else echo "$$step failed" >> $(CI_OUT)/steps.txt; fi; \
 	done; \
@@ -46,5 +46,7 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --dont-use "$(FLOW_DONT_USE)"
 
 ci-reset: platform reset-xcheck reset-xcheck-bad
+
+ci-spares: spare-check spare-check-bad
 
 ci-scan: scan-shift

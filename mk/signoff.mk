@@ -5,7 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/llc_tag
 SIGNOFF_JOBS ?= 12
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout views
+SIGNOFF_CHECKS = scan-shift reset-xcheck check-layout spare-check views
 
 .PHONY: cts grt route final signoff route-check
 
@@ -55,4 +55,5 @@ signoff: eco
 # The routed picture in runs/ is drawn from the final GDS.
 .PHONY: routed-picture
 routed-picture: eco
-	$(PYTHON_EXE) scripts/draw_gds.py $(FINAL_RESULTS)/6_final.gds runs/llc_tag_routed.png --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	$(PYTHON_EXE) scripts/draw_gds.py $(FINAL_RESULTS)/6_final.gds runs/llc_tag_routed.png --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--spares $(PICTURE_SPARES)

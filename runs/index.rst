@@ -207,3 +207,23 @@ columns stay empty until a run reaches routing.
      - 0 router violations after 18 hold buffers, 7 min 25 s of detailed routing
      - 6,348
      - Hold ECO: why its detailed route swept the whole block
+   * - ``s1``
+     - a16fe59 and spare cells, spare flops as sinks of the tree
+     - global route
+     - +19.4
+     - 0
+     - +11.0
+     -
+     -
+     - 6,433
+     - Spare cells at placement and global routing
+   * - ``s3``
+     - a16fe59 and spare cells, each spare flop on a buffer of its own
+     - global route
+     - +12.5
+     - 0
+     - +8.5
+     -
+     -
+     - 6,396
+     - Spare cells at placement and global routing

@@ -106,10 +106,11 @@ class Check:
             print(f"  FAIL  {what}")
 
 
-def dump(odb, edit=None):
+def dump(odb, edit=None, facts=DUMP):
+    """The facts that a Tcl script writes from one database, as lists of words."""
     with tempfile.TemporaryDirectory() as folder:
         script, out = Path(folder) / "dump.tcl", Path(folder) / "facts.txt"
-        script.write_text(DUMP)
+        script.write_text(facts)
         environment = dict(os.environ, CHECK_ODB=str(odb), CHECK_OUT=str(out), CHECK_EDIT=str(edit or ""))
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)],
                              env=environment, capture_output=True, text=True, timeout=900)
@@ -273,16 +274,23 @@ def check_scan(check, facts, settings):
     check.expect(any(re.fullmatch(r"DFFHQx4\S*", cell) for cell in settings["DONT_USE_CELLS"].split()),
                  "DFFHQx4 is in DONT_USE_CELLS")
     masters = {row[1]: row[2] for row in facts if row[0] == "cell"}
-    plain = sorted(name for name, master in masters.items() if master.startswith("DFFHQ"))
-    unsynchronized = [name for name in plain if not re.search(r"_sync\.", name)]
-    check.expect(not unsynchronized, f"every flop but the synchronizers' is a scan flop ({len(unsynchronized)} plain: {' '.join(unsynchronized[:3])})")
-    check.expect(not any(master.startswith("DFFHQx4") for master in masters.values()), "no DFFHQx4")
-
     inputs, outputs = {}, {}
     for row in facts:
         if row[0] == "conn":
             inputs[row[1]] = dict(item.split("=", 1) for item in (row[2].split(",") if len(row) > 2 and row[2] else []) if "=" in item)
             outputs[row[1]] = dict(item.split("=", 1) for item in (row[3].split(",") if len(row) > 3 and row[3] else []) if "=" in item)
+
+    # A spare flop may stay off the chains while its D is tied and its QN open. Once a fix uses it, it counts.
+    def spare(name):
+        return (re.fullmatch(r"spare_\d+_dff_\d+", name) and re.fullmatch(r"spare_\d+_low", inputs.get(name, {}).get("D", ""))
+                and not outputs.get(name))
+
+    plain = sorted(name for name, master in masters.items() if master.startswith("DFFHQ"))
+    unsynchronized = [name for name in plain if not re.search(r"_sync\.", name) and not spare(name)]
+    spares = sum(1 for name in plain if spare(name))
+    check.expect(not unsynchronized, f"every flop but the synchronizers' and {spares} unused spares is a scan flop ({len(unsynchronized)} plain: {' '.join(unsynchronized[:3])})")
+    check.expect(not any(master.startswith("DFFHQx4") for master in masters.values()), "no DFFHQx4")
+
     loads = collections.defaultdict(list)
     for name, pins in inputs.items():
         for pin, net in pins.items():

@@ -16,9 +16,10 @@ STYLE = {
     "cell_R": (0xB5E0AC, 0xB5E0AC, 0),
     "cell_SL": (0xF5C59C, 0xF5C59C, 0),
     "macro": (0xEFE7F4, 0x4B1F60, 2),
-    "strap_VDD": (0xEBB2B9, 0xEBB2B9, 0),
-    "strap_VSS": (0xB9B9C6, 0xB9B9C6, 0),
+    "strap_VDD": (0xE06666, 0xE06666, 0),
+    "strap_VSS": (0x5B6F8A, 0x5B6F8A, 0),
     "feed": (0xF8DC85, 0xC09A20, 1),
+    "spare": (0x1E7B34, 0xFFFFFF, 1),
     "pin": (0x202020, 0x202020, 0),
     "text": (0x202020, 0x202020, 0),
 }
@@ -30,6 +31,7 @@ LEGEND = {
     "strap_VDD": "M7 VDD",
     "strap_VSS": "M7 VSS",
     "feed": "M7 feed pin",
+    "spare": "spare cluster",
     "pin": "signal pin",
 }
 
@@ -122,6 +124,27 @@ def read_shapes(path):
     return shapes, macros
 
 
+def read_spares(path):
+    """Cluster centres from the spare cell listing: 'cluster x y region' per line, # for comments."""
+    centres = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                sys.exit(f"{path}:{number}: not 'cluster x y region'")
+            centres.append(db.DPoint(float(words[1]), float(words[2])))
+    if not centres:
+        sys.exit(f"{path}: no cluster")
+    return centres
+
+
+def diamond(centre, half):
+    return db.DPolygon([centre + db.DVector(-half, 0), centre + db.DVector(0, half),
+                        centre + db.DVector(half, 0), centre + db.DVector(0, -half)])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("shapes")
@@ -129,9 +152,12 @@ def main():
     parser.add_argument("--width", type=int, default=900, help="image width in px")
     parser.add_argument("--label-size", type=float, default=4.5, help="text size of macro labels in um")
     parser.add_argument("--title", default="", help="added to the line under the picture")
+    parser.add_argument("--spares", help="spare cell listing whose clusters are marked")
     arguments = parser.parse_args()
 
     shapes, macros = read_shapes(arguments.shapes)
+    if arguments.spares:
+        shapes["spare"] = read_spares(arguments.spares)
     die = shapes["die"][0]
     layout = db.Layout()
     layout.dbu = 0.001
@@ -139,7 +165,9 @@ def main():
     layers = {kind: layout.layer(number + 1, 0, kind) for number, kind in enumerate(STYLE)}
     for kind, boxes in shapes.items():
         for box in boxes:
-            if kind == "pin":
+            if kind == "spare":
+                box = diamond(box, 2.5)
+            elif kind == "pin":
                 box = pin_tick(box, die, 2.5)
             elif kind == "feed":
                 box = box.enlarged(0.4, 0)
@@ -178,7 +206,10 @@ def main():
     for kind, name_of_kind in LEGEND.items():
         if kind not in shapes:
             continue
-        top.shapes(layers[kind]).insert(db.DBox(x, row - 1.6, x + 3.2, row + 1.6))
+        if kind == "spare":
+            top.shapes(layers[kind]).insert(diamond(db.DPoint(x + 1.6, row), 2.0))
+        else:
+            top.shapes(layers[kind]).insert(db.DBox(x, row - 1.6, x + 3.2, row + 1.6))
         write(written, text(name_of_kind, x + 5.0, row, text_size, db.HAlign.HAlignLeft))
         x += 5.0 + CHARACTER * text_size * len(name_of_kind) + 10.0
 

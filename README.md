@@ -67,6 +67,9 @@ netlist, and the four-state reset check and the layout check pass. The `scan_out
 run takes about 2.5 hours at 12 threads.
 
 Open:
+- The spare cells (396 gates and flops in 36 clusters, *llc_tag implementation plan*, section Spare cells) have been
+  taken through global routing only (run `s3`: setup +12.5 ps at SS, hold +8.5 ps at FF, no overflow). No full run
+  has routed or signed them off, and `runs/spare_cells.txt` and the layout pictures are to be renewed from one.
 - The hold ECO's buffer repair is not part of a full `make signoff` run yet: run `r3` needed none, since the RVT swaps
   mended every miss. Its reroute, which swept the whole block before (review row R35), was tested on `r3`'s routed
   database with the swaps off: 18 buffers routed clean in 7 min 25 s at 12 threads (`runs/hold_eco_reroute.rst`).
@@ -103,8 +106,8 @@ The test command, which CI runs on a clean checkout:
 It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`, the workload at each queue
 depth (`make queue-depth`, `make queue-depth-bad`), the four-state reset check, the flow through placement with the
 platform checks, `signoff run signoff/llc_tag.toml --early` on the placed database, the goals on the placed database
-(`--only bench,placement,goals`, which measures the die area), the floorplan and scan chain check and a scan shift
-through the placed netlist.
+(`--only bench,placement,goals`, which measures the die area), the floorplan and scan chain check, the spare cell
+check and a scan shift through the placed netlist.
 
 The full build:
 
@@ -116,7 +119,8 @@ The full build:
 `final`), runs the hold ECO on the routed database (`make eco`, flow variant `eco`: RVT swaps on hold misses, then
 hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), the full sign-off on the ECO's
 database and then the project's own checks: the scan shift through all eight chains of the final netlist, the
-four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the hand-off views.
+four-state reset check, the layout check (layers, threshold voltages, outline and strap share), the spare cell check
+and the hand-off views.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the GDS, the LEF abstract, the netlist, a
 Liberty model and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, and `make views-check`
 compares the TT model with the flat netlist. `make readme-picture` draws the picture above, `make model` runs the
