@@ -238,3 +238,23 @@ columns stay empty until a run reaches routing.
      -
      - 6,367
      - Output port buffers at the pins
+   * - ``s1``
+     - a16fe59 and spare cells, spare flops as sinks of the tree
+     - global route
+     - +19.4
+     - 0
+     - +11.0
+     -
+     -
+     - 6,433
+     - Spare cells at placement and global routing
+   * - ``s3``
+     - a16fe59 and spare cells, each spare flop on a buffer of its own
+     - global route
+     - +12.5
+     - 0
+     - +8.5
+     -
+     -
+     - 6,396
+     - Spare cells at placement and global routing

@@ -118,8 +118,8 @@ The test command, which CI runs on a clean checkout:
 It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`, the workload at each queue
 depth (`make queue-depth`, `make queue-depth-bad`), the four-state reset check, the flow through placement with the
 platform checks, `signoff run signoff/llc_tag.toml --early` on the placed database, the goals on the placed database
-(`--only bench,placement,goals`, which measures the die area), the floorplan and scan chain check and a scan shift
-through the placed netlist.
+(`--only bench,placement,goals`, which measures the die area), the floorplan and scan chain check, the spare cell
+check and a scan shift through the placed netlist.
 
 The full build:
 
