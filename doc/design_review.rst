@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements alone, by worki
 recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were found later, in verification and
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come from
 a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
-shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule before run ``r3``, and row R35 from the hold ECO's reroute. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
+shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule before run ``r3``, and rows R35 and R36 from the hold ECO's reroute. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the change
 now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
 
 .. list-table::
@@ -306,6 +306,18 @@ now in the plan and the interface, and the bench run (by its plusargs) or flow r
        the default spacing only, which sign-off's ``routing`` check holds them to.
      - the ECO stage with the RVT swaps off on run ``r3``'s database, flow variant ``eco_buf``
        (``runs/hold_eco_reroute.rst``)
+   * - R36
+     - The hold ECO's first routing session stopped with DRT-1231 on a pin of a net that the ECO had not touched
+       (``u_req_queue.entry[53]/D`` on the design of run ``r3``). The flow's router had cut that net's wire at the edge
+       of one of its workers, on a gcell line that crosses the pin, and every access point of the pin lies beyond the
+       line. The ECO's first pass visits every worker, and the one on the near side found the wire's end on the pin
+       and no access point in its box.
+     - moderate
+     - Before routing, the ECO destroys the wires of every net with a wire point on one of its own pins and on a gcell
+       line, and routes them again (56 nets on that database).
+     - the ECO stage with the RVT swaps off on the design of run ``r3``, flow variant ``eco_buf``: one routing session,
+       0 router violations (*Hold ECO: why its detailed route swept the whole block*, section Stops on DRT-1231 at
+       untouched pins)
    * - Open
      - The sequencer ports leave about 350 ps from flop to pin, and that time must also absorb the difference between
        the clock's arrival at the east-edge registers and its mean arrival, which is unknown before the clock tree

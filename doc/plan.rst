@@ -726,7 +726,9 @@ detailed route did not converge on runs ``c1`` and ``r1``: read back from the da
 with the tree's rule of double spacing broke that rule near their pins, and the router swept the whole block to
 repair them. The nets that keep their wires therefore route without the rule in the ECO and get it back before the
 database is written (``flow/eco_route.tcl``). On run ``r3``'s database, 18 hold buffers then routed clean in 7 min 25 s
-of detailed routing at 12 threads (``runs/hold_eco_reroute.rst``).
+of detailed routing at 12 threads (``runs/hold_eco_reroute.rst``). The router's first pass visits every worker, and it
+stopped where the flow's router had cut a wire on a pin at a worker's edge. The nets whose wires have such a cut are
+therefore routed again as well, and the test then routed in one session.
 
 The predictor's row flops and their 128 clock gates have two sites of padding on each side in every legalization
 (``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and each row

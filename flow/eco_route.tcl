@@ -67,12 +67,115 @@ foreach net [$block getNets] {
 }
 utl::info FLW 986 "[llength $ruled_nets] routed nets without their rule while the router runs"
 
+# A writing session whose repair touched no net has nothing to route.
+set route [expr {$session || [llength $touched]}]
+
+# Wires cut on a pin at a gcell line
+# The router cuts every wire at the edges of its workers' boxes, which lie on gcell lines, and the pieces stay in the
+# database. Where a cut falls on a pin of the net, the ECO's first pass, which visits every worker, finds that wire
+# end on the pin in the worker on the near side of the line, and stops with DRT-1231 if none of the pin's access
+# points lies in that worker's box. On run r3's database this was u_req_queue.entry[53]/D: its M2 wire was cut at
+# x = 131.670 um, 4 nm inside the pin, and all seven access points of the pin lie beyond the line. Every net with a
+# wire point on one of its pins and on a gcell line therefore loses its wire and is routed again.
+proc pin_shapes {net} {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Points of a wire on a gcell line: path vertices on their layer, vias on both of theirs.
+proc line_points {wire lines_x lines_y} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set point {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                      $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      continue
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layers [list $layer]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      set layer [lindex $layers [expr {[$layer getName] eq [[lindex $layers 0] getName]}]]
+    } else {
+      continue
+    }
+    lassign $point x y
+    if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+      foreach on $layers {
+        lappend points [list $x $y [$on getName]]
+      }
+    }
+  }
+  rename $decoder ""
+  return $points
+}
+
+set cut_nets 0
+if {$route} {
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set points [line_points $wire $lines_x $lines_y]
+    if {![llength $points]} {
+      continue
+    }
+    set cut 0
+    foreach shape [pin_shapes $net] {
+      lassign $shape layer x_min y_min x_max y_max
+      foreach point $points {
+        lassign $point x y point_layer
+        if {$point_layer eq $layer && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+          set cut 1
+          break
+        }
+      }
+      if {$cut} {
+        break
+      }
+    }
+    if {$cut} {
+      destroy_wire $net
+      incr cut_nets
+    }
+  }
+}
+utl::info FLW 990 "$cut_nets nets with a wire cut on one of their pins at a gcell line routed again"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# A writing session whose repair touched no net has nothing to route.
-if {$session || [llength $touched]} {
+if {$route} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
@@ -91,7 +194,7 @@ if {$session || [llength $touched]} {
       $::eco_checkpoint follows"
   }
 }
-set router_violations [expr {$session || [llength $touched] ? [drt::detailed_route_num_drvs] : 0}]
+set router_violations [expr {$route ? [drt::detailed_route_num_drvs] : 0}]
 utl::info FLW 975 "$::env(ECO_MODE): $router_violations router violations"
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after the ECO"

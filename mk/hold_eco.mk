@@ -12,8 +12,9 @@ ECO_DONE = $(ECO_RESULTS)/6_eco.done
 FINAL_RESULTS = $(ECO_RESULTS)
 
 # Hold buffers after the RVT swaps: 0 leaves what the swaps did not mend to sign-off, with a warning. Their
-# incremental detailed route takes the tree's rule off the nets that keep their wires (flow/eco_route.tcl); on run r3's
-# database, 18 buffers routed clean in 7 min 25 s at 12 threads (runs/hold_eco_reroute.rst).
+# incremental detailed route takes the tree's rule off the nets that keep their wires and routes again the nets whose
+# wires the flow's router cut on a pin (flow/eco_route.tcl); on the design of run r3, 18 buffers routed clean in one
+# session in 7 min 36 s at 6 threads (runs/hold_eco_reroute.rst).
 ECO_HOLD_BUFFERS ?= 1
 # Hold margin in ps on extracted parasitics; the delay cell mends endpoints that repair_timing leaves.
 ECO_HOLD_MARGIN ?= 5

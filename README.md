@@ -58,7 +58,7 @@ power and IR drop. The sign-off figures of run `r3` are recorded in `runs/signof
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (R1 to R35), the Murphi models (`make model`), the RTL at full size,
+Closed: the specification and its review table (R1 to R36), the Murphi models (`make model`), the RTL at full size,
 the self-checking bench (12 runs, 100% of lines and branches, every mutant caught, 24 of 24 gate-level runs), the
 workload across the queue-depth range, the seven-layer platform and its check, constraints for `func` and `shift`,
 and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold, removal and clock slew met in both modes at every
@@ -70,6 +70,8 @@ Open:
 - The hold ECO's buffer repair is not part of a full `make signoff` run yet: run `r3` needed none, since the RVT swaps
   mended every miss. Its reroute, which swept the whole block before (review row R35), was tested on `r3`'s routed
   database with the swaps off: 18 buffers routed clean in 7 min 25 s at 12 threads (`runs/hold_eco_reroute.rst`).
+  Its first routing session stopped on DRT-1231 at a pin where the flow's router had cut a wire (review row R36);
+  with those nets routed again, the same test routed in one session in 7 min 36 s at 6 threads.
 - The timing models' clock-to-output arcs: `make views-check` passes the 14 setup and hold arcs of the TT model and
   fails 10 of 14 clock-to-output arcs (run `r3`): all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and
   three late arcs read early, by up to 9.1 ps (`cmd_set[0]`). `write_timing_model` leaves out the wire from each
