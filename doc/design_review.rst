@@ -7,9 +7,10 @@ recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come
 from a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
 shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule
-before run ``r3``, and row R35 from the hold ECO's reroute. Rows R36 and R37 stood open, without a number, until runs
-covered them. An open row has no fix that a run has shown yet. Each row has the case that fails, its severity, the
-change now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers it.
+before run ``r3``, and rows R35 and R38 from the hold ECO's reroute. Rows R36 and R37 stood open, without a number,
+until runs covered them. An open row has no fix that a run has shown yet. Each row has the case that fails, its
+severity, the change now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,15 @@ change now in the plan and the interface, and the bench run (by its plusargs) or
        23.9 mV (3.42%) on VSS, over the 2.5% limit, worst at bank 0's predictor macros. The grid was redesigned
        from that (rows R20 and R28, *llc_tag implementation plan*, section Power grid). Run ``r1`` meets the limit
        with it (VSS 2.03%), and so does run ``rel11`` (release 1.1): VSS 2.02% (14.2 mV), VDD 1.92% (13.4 mV).
+   * - R38
+     - The hold ECO's first routing session stopped with DRT-1231 on a pin of a net that the ECO had not touched
+       (``u_req_queue.entry[53]/D`` on the design of run ``r3``). The flow's router had cut that net's wire at the edge
+       of one of its workers, on a gcell line that crosses the pin, and every access point of the pin lies beyond the
+       line. The ECO's first pass visits every worker, and the one on the near side found the wire's end on the pin
+       and no access point in its box.
+     - moderate
+     - Before routing, the ECO destroys the wires of every net with a wire point on one of its own pins and on a gcell
+       line, and routes them again (56 nets on that database).
+     - the ECO stage with the RVT swaps off on the design of run ``r3``, flow variant ``eco_buf``: one routing session,
+       0 router violations (*Hold ECO: why its detailed route swept the whole block*, section Stops on DRT-1231 at
+       untouched pins)
