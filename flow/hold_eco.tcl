@@ -68,7 +68,28 @@ proc figures {label} {
   }
 }
 
+# Pins over their slew limit at the slow corner, by net.
+proc slew_violations {} {
+  set text [with_output_to_variable report {
+    report_check_types -scenes slow -max_slew -violators -verbose -max_count 1000000
+  }]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^Pin (\S+)} $line -> name]} {
+      set pin [get_pins $name]
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $name
+    }
+  }
+  return $nets
+}
+
+proc slew_figures {label} {
+  set pins [concat {*}[dict values [slew_violations]]]
+  utl::info FLW 991 "$::mode $label: [llength $pins] pins over their slew limit at slow"
+}
+
 figures [expr {$repair ? "before" : "routed"}]
+slew_figures [expr {$repair ? "before" : "routed"}]
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 if {!$repair} {
@@ -128,6 +149,31 @@ proc repair_setup {} {
   if {$::mode eq "func" && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
+}
+
+# slew repair
+# The far pins of a net that misses the slew limit after routing get a buffer of their own at their centre, so that
+# the driver sees a lighter net and those pins a short wire. On run r4's routed database the scan enable's net to 70
+# clock gates of bank 0's predictor rows read 349 ps at SS on 23 of them, against 320 ps, where global routing had
+# estimated it under the limit. Scan enable is timed only in shift, where its paths have 10 ns.
+set slew_cell [lindex [get_lib_cells */$::env(ECO_SLEW_CELL)] 0]
+set micron [$block getDbUnitsPerMicron]
+set slew_count 0
+dict for {net names} [slew_violations] {
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {double($sum_x) / [llength $names] / $micron}]
+  set y [expr {double($sum_y) / [llength $names] / $micron}]
+  incr slew_count
+  insert_buffer -load_pins [get_pins $names] -buffer_cell $slew_cell -location [list $x $y] \
+    -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
+  utl::info FLW 992 [format "%s: %d pins of %s over their slew limit take a buffer at (%.1f, %.1f)" $mode \
+    [llength $names] $net $x $y]
 }
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -213,6 +259,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 figures repaired
+slew_figures repaired
 
 # routing
 # Every net whose pins changed or moved loses its wires and is routed again.

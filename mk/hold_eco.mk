@@ -19,10 +19,12 @@ ECO_HOLD_BUFFERS ?= 1
 # Hold margin in ps on extracted parasitics; the delay cell mends endpoints that repair_timing leaves.
 ECO_HOLD_MARGIN ?= 5
 ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+# Buffer for the far pins of a net over its slew limit after routing.
+ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 ECO_REPAIR_ARGS ?=
 ECO_SETUP_MARGIN ?= 2
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
+	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
 # A writing session that stops on DRT-1231 leaves its unrouted checkpoint and the pins without access point, and up
 # to two routing sessions of their own follow from the checkpoint (flow/eco_route.tcl). Arguments: log stem, mode,
 # input database, parasitics, output database.
@@ -53,12 +55,13 @@ eco-hold-swap:
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_DONE)
-	grep -h 'FLW-097[07]\|FLW-098[0-3]' $(addprefix $(ECO_LOGS)/6_eco_,check_shift.log check_func.log \
+	grep -h 'FLW-097[07]\|FLW-098[0-3]\|FLW-099[12]' $(addprefix $(ECO_LOGS)/6_eco_,check_shift.log check_func.log \
 	  check_swapped_shift.log check_swapped_func.log swap.log report_shift.log report_func.log)
 
 # The stage first times both modes on the routed database. A mode that misses hold there has the LVT cells on its
 # failing hold and removal paths swapped to their RVT twins (flow/vt_swap.tcl), which changes no placement or wire,
-# and both modes are timed again on the same parasitics. Only a hold miss that is left brings in the buffer repair
+# and both modes are timed again on the same parasitics. Only a hold miss that is left, or a pin over its slew limit
+# at the slow corner, brings in the buffer repair, whose sessions first buffer the far pins of such a net
 # (unless ECO_HOLD_BUFFERS=0): shift, then func, each in a session of its own, the func session on parasitics that a session in between extracted from
 # the shift session's database, because a session that extracts must not write the database. The incremental
 # router still visits the whole block in its first pass, 3 min 28 s at 12 threads on run r3's database. Setup misses in func then get
@@ -88,8 +91,8 @@ $(ECO_DONE): $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/eco_route.tcl fl
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_check_swapped_$$mode ECO_MODE=$$mode \
 	    ECO_INPUT=$(ECO_RESULTS)/6_eco_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef || exit 1; \
 	done
-	if [ "$(ECO_HOLD_BUFFERS)" = 1 ] && grep -q 'FLW-0970\] .* hold WNS -' $(ECO_LOGS)/6_eco_check_swapped_shift.log \
-	    $(ECO_LOGS)/6_eco_check_swapped_func.log; then \
+	if [ "$(ECO_HOLD_BUFFERS)" = 1 ] && grep -q 'FLW-0970\] .* hold WNS -\|FLW-0991\] .*: [1-9][0-9]* pins over' \
+	    $(ECO_LOGS)/6_eco_check_swapped_shift.log $(ECO_LOGS)/6_eco_check_swapped_func.log; then \
 	  $(call eco_write,6_eco_shift,shift,$(ECO_RESULTS)/6_eco_swapped.odb,$(FLOW_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_eco_shift.odb) && \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_eco_shift_extract ECO_MODE=func ECO_INPUT=$(ECO_RESULTS)/6_eco_shift.odb \
 	    ECO_SPEF=$(ECO_RESULTS)/6_eco_shift.spef ECO_EXTRACT=1 && \
