@@ -206,12 +206,16 @@ def main():
     for kind, name_of_kind in LEGEND.items():
         if kind not in shapes:
             continue
+        width = 5.0 + CHARACTER * text_size * len(name_of_kind)
+        if x > die.left and x + width > die.right:
+            row -= 7.0
+            x = die.left
         if kind == "spare":
             top.shapes(layers[kind]).insert(diamond(db.DPoint(x + 1.6, row), 2.0))
         else:
             top.shapes(layers[kind]).insert(db.DBox(x, row - 1.6, x + 3.2, row + 1.6))
         write(written, text(name_of_kind, x + 5.0, row, text_size, db.HAlign.HAlignLeft))
-        x += 5.0 + CHARACTER * text_size * len(name_of_kind) + 10.0
+        x += width + 10.0
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
