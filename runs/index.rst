@@ -258,3 +258,14 @@ columns stay empty until a run reaches routing.
      -
      - 6,396
      - Spare cells at placement and global routing
+   * - ``r4``
+     - 7762d29, ECO and sign-off again at 0572e9e
+     - one ``make signoff`` from a fresh clone, then the ECO with its slew repair, the views, sign-off (SIGNOFF FAIL:
+       ``rebuilt`` only, against placeholder views) and the project's checks, all passed
+     - +19.6
+     - 0
+     - +6.56 (``func``), +5.12 (``shift``), sign-off at FF
+     - 0.194
+     - 0 router violations, DRC and LVS clean, detailed route 25 min 49 s
+     - 6,395
+     - Full run r4

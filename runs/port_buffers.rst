@@ -121,12 +121,15 @@ unchanged design (``6_final.odb`` with its ``6_final.spef``, before the ECO), th
      - Routed, after
    * - Port wire at TT, longest
      - 64.5 ps (``cmd_src[5]``), four outputs over 41 ps, 24 over 10 ps
-     - to come from the next full run
+     - 2.0 ps (``resp_txn[7]``), none over 10 ps (run ``r4``)
    * - Slew at the port at TT, worst
      - 202.3 ps (``cmd_src[5]``), 19 over 100 ps
-     - to come from the next full run
+     - 25.4 ps (``resp_txn[10]``) (run ``r4``)
 
-The routed figures agree with ``make views-check`` on ``r3`` (64.5 ps at ``cmd_src[5]``, four outputs over 41 ps).
+The routed figures before agree with ``make views-check`` on ``r3`` (64.5 ps at ``cmd_src[5]``, four outputs over 41
+ps). The figures after come from full run ``r4``'s ECO database with its TT SPEF, where the ``scan_out`` outputs, in
+``shift``, have at most 1.3 ps of wire, and the ``cmd_*`` outputs meet setup at SS with +117.3 ps
+(``runs/full_run_r4.rst``).
 
 First trial
 -----------
@@ -142,13 +145,11 @@ and the ``cmd_*`` slack to +105.1 ps.
 Failed and unchecked
 --------------------
 
-- Detailed routing was not run, so the routed figures after the change, and the views check on them, come from the
-  next full run. Of the checks, only the floorplan check (61 of 61 passed), ``signoff run --early`` (lock,
-  placement, exceptions, constrained and sdc passed) and the scan shift through all eight chains (7,396 flops,
-  Verilator) ran, on the placed database. The layout check and the full sign-off have not seen the change.
-- The hold ECO and the Vt swap are expected to leave the buffers in place, since the ECO locks only ``PLACED``
-  cells and a ``FIRM`` cell is fixed to detailed placement, and the swap's ``swapMaster`` is refused only on
-  ``dont_touch`` cells. Neither was run.
+- Detailed routing was not run in run ``ports``. Full run ``r4`` then routed the change and gave the routed figures
+  above, and its sign-off, layout check and views check passed on it but for the ``rebuilt`` check of the views
+  committed before it.
+- In run ``r4`` the ECO's swaps and buffers left every port buffer in place, and no output has more than 2 ps of
+  wire on its ECO database.
 - The hook stops with ``FLW-0988`` when an output has no port buffer of its own, which was seen once on a copy of
   the unchanged placement with ``cmd_valid`` wired past its buffer. Its stop for an output without a free site near
   the pin (``FLW-0989``) has not been seen.

@@ -167,6 +167,9 @@ that ``flow/scan_reorder.tcl`` reorders on the tree stay whole and balanced.
 Not run or not checked
 ----------------------
 
-Detailed routing, the full sign-off and the final checks were not run, so clock slew at TT, IR drop, DRC and LVS
-with the spares are not known. The clock slew above is an SS estimate from placement parasitics. ``s2`` was stopped
+Runs ``s1`` to ``s3`` stopped at global routing. Full run ``r4`` then took the spares through detailed routing, the
+ECO and sign-off: the spare check, the floorplan and scan checks and sign-off's ``structure``, ``equiv``, ``gatesim``,
+``drc`` and ``lvs`` passed with them, clock slew at TT was 36.4 ps and the drop 1.92% / 2.02%
+(``runs/full_run_r4.rst``). ``runs/spare_cells.txt`` is now that run's listing. The clock slew above is an SS
+estimate from placement parasitics. ``s2`` was stopped
 in global routing. ``s1`` to ``s3`` ran at 3 threads from the resizer on, against 12 for ``r3``.

@@ -256,3 +256,20 @@ Not checked
 - The shift mode, which has no model, and the clock pin's insertion delay arcs, which stay as ``write_timing_model``
   wrote them, without derates.
 - The LEF and SDC views, which only the rebuilt check compares, against the committed copies.
+
+Full run r4
+-----------
+
+Run ``r4`` wrote its views inside ``make signoff`` (the scripts of 0572e9e, 12 threads), and ``make views-check`` ran
+there on all three corners. Every one of the 230 arcs a corner agreed with flat timing to within 0.005 ps, the worst
+optimism and pessimism of each kind reading 0.00 ps::
+
+   views check at SS: 230 arcs of build/views/llc_tag_SS.lib and build/views/llc_tag_SS_early.lib agree with flat timing
+   views check at TT: 230 arcs of build/views/llc_tag_TT.lib and build/views/llc_tag_TT_early.lib agree with flat timing
+   views check at FF: 230 arcs of build/views/llc_tag_FF.lib and build/views/llc_tag_FF_early.lib agree with flat timing
+
+The models are fitted to flat timing at the 10 fF load by the same timer that the check runs, so this agreement
+shows that the writer, the harness and the parasitics fit together, and ``make views-check-bad`` shows that a changed
+arc fails. It does not test the tables at other loads. The port wires that the check lists are now at most 2.05 ps
+at TT (``resp_txn[7]``), against 64.5 ps on ``rel11``, since the port buffers sit at their pins. These views are
+the ones committed under ``views/``.

@@ -6,17 +6,9 @@ set mode [expr {[info exists ::env(PORT_MODE)] ? $::env(PORT_MODE) : "func"}]
 set parasitics $::env(PORT_PARASITICS)
 set clocked [expr {[info exists ::env(PORT_CLOCKED)] && $::env(PORT_CLOCKED)}]
 
+source [file join [file dirname [info script]] views_session.tcl]
 read_db $::env(PORT_ODB)
-foreach vt {LVT RVT SLVT} {
-  foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_libraries $platform $corner
 source $platform/setRC.tcl
 
 proc load_parasitics {parasitics} {

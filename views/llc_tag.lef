@@ -2533,27 +2533,31 @@ MACRO llc_tag
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER LVTP ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER RVTN ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER RVTP ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
+    LAYER SLVTN ;
+     RECT  0 2.059 247.137 166.099 ;
+    LAYER SLVTP ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M1 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M2 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M3 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M4 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M5 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M6 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
     LAYER M7 ;
-     RECT  0 2.011 247.137 166.099 ;
+     RECT  0 2.059 247.137 166.099 ;
   END
 END llc_tag
 END LIBRARY

@@ -8,29 +8,59 @@ about 40,000 cells and ten SRAM macros.
 
 ![llc_tag layout](runs/llc_tag_layout.png)
 
-The picture shows the final database of run `r3` (`make readme-picture PICTURE_TITLE="run r3"`), whose layout the
-release run `rel11` built again unchanged: the SRAM band along the south edge, the two compare channels between the
-tag macros, the four predictor macros above them, the logic in light blue, the M7 straps and their feed pins, and
-the pins on the west, east and north edges.
+The picture shows the final database of full run `r4` (`make readme-picture PICTURE_TITLE="run r4"`), the design
+on main since release 1.1: the SRAM band along the south edge, the two compare channels between the tag macros, the
+four predictor macros above them, the logic in light blue, the M7 VDD and VSS straps and their feed pins, the spare
+cell clusters, and the pins on the west, east and north edges.
 
 ## Status
 
 Release 1.1 is signed off. Its run, `rel11`, is one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
-commit a16fe59 with an empty `build/` at 12 threads, followed by `make views-check` and
-`signoff run signoff/llc_tag.toml --release` on the same build (`runs/release_1_1.rst`). It built the block from RTL
-to a DRC- and LVS-clean GDS in 1 h 12 min, its hold ECO swapped nine cells to RVT, and sign-off of the ECO's database
-ended in **SIGNOFF PASS** (28 checks passed, the rest not applicable). The scan shift through all eight chains, the
-four-state reset check and the layout check passed in the same run, and the views were written. `make signoff` took
-2 h 0 min. `--release` ended in SIGNOFF PASS (29 passed, the `record` check among them). The flow's figures, stage by stage, are those of closing run
-`r3` at af86bd1 (`runs/full_run_r3.rst`). The commits between af86bd1 and a16fe59 change comments, documents and
-records, and the routing script of the ECO's buffer repair, which neither run reached.
+commit a16fe59 with an empty `build/` at 12 threads, followed by `make views-check` and `signoff run
+signoff/llc_tag.toml --release` on the same build (`runs/release_1_1.rst`). It built the block from RTL to a DRC- and
+LVS-clean GDS in 1 h 12 min, its hold ECO swapped nine cells to RVT, and sign-off of the ECO's database ended in
+**SIGNOFF PASS** (28 checks passed, the rest not applicable). The scan shift through all eight chains, the four-state
+reset check and the layout check passed in the same run, and the views were written. `make signoff` took 2 h 0 min.
+`--release` ended in SIGNOFF PASS (29 passed, the `record` check among them). The flow's figures, stage by stage, are
+those of closing run `r3` at af86bd1 (`runs/full_run_r3.rst`). The commits between af86bd1 and a16fe59 change
+comments, documents and records, and the routing script of the ECO's buffer repair, which neither run reached.
 
-The `rtl` check proves 24,250 of its 24,254 compare points. The other four (`compare_fill_apply`, `compare_hit` and
-`compare_miss` in bank 0, `compare_parity_error` in bank 1) rest on 64 random runs of 20,000 cycles, which found no
-difference, and not on a proof. Their cones run past the proof's limit of 3,000 conflicts
+On release 1.1 the `rtl` check proves 24,250 of its 24,254 compare points. The other four (`compare_fill_apply`,
+`compare_hit` and `compare_miss` in bank 0, `compare_parity_error` in bank 1) rest on 64 random runs of 20,000
+cycles, which found no difference, and not on a proof. Their cones run past the proof's limit of 3,000 conflicts
 (`runs/rtl_compare_points.rst`).
 
-## Targets and results
+## Since release 1.1
+
+Main holds the changes for release 1.2, which has not been released yet. Every output's port buffer now sits at its
+pin, so that no output has more than 2 ps of wire from its last cell to the pin (64.5 ps on release 1.1). The timing
+views are a late and an early Liberty model per corner with the block's derates built in, read back against flat
+timing at SS, TT and FF, and the LEF, the six Liberty files and both SDCs are committed under `views/`, where
+sign-off's `rebuilt` check compares each rebuild with them. The block carries 396 spare gates and flops in 36
+clusters for fixes in metal alone (*llc_tag implementation plan*, section Spare cells). The hold ECO also repairs
+slew misses after routing, and its routing no longer stops on wires that the flow's router cut on a pin (review row
+R38).
+
+Full run `r4` built this design from a fresh clone of 7762d29, and its ECO, views and sign-off ran again at 0572e9e
+with the slew repair (`runs/full_run_r4.rst`). Its sign-off ended in SIGNOFF FAIL on the `rebuilt` check alone, which compared its views with placeholders
+written from release run `rel11`'s database before the run. The other 28 checks passed, as did the scan shift, the
+reset check, the layout check, the spare cell check and the read-back of the timing models at all three corners. The views under `views/` come from this run. Release 1.2
+needs a release run from a fresh clone, whose `rebuilt` check shows that a clean rebuild gives these views again,
+and the DRC check on further windows.
+
+| Target | Specification | Run `r4` |
+|---|---|---|
+| Core clock at SS | 1.111 ns | setup met in both modes at every corner, WNS +19.63 ps (`func`, SS), after 18 SLVT swaps in the ECO |
+| Hold, every corner | met | met in both modes; worst +6.56 ps (`func`) and +5.12 ps (`shift`), both at FF |
+| Signal slew | at most 320 ps | met at every corner, worst 318.1 ps at SS, after the ECO's slew buffer |
+| Port wire, last cell to pin | at most 10 ps at TT | at most 2.0 ps (`resp_txn[7]`), port slew at most 25.4 ps |
+| Timing models | never optimistic by over 1 ps, nor pessimistic by over 5% or 5 ps | 230 arcs a corner agree with flat timing at SS, TT and FF |
+| Spare cells | about 1%, a spare of each kind within about 30 um | 396 gates and flops in 36 clusters, each kind within 27.7 um of every row point |
+| SLVT share | at most 25% | 0.04% (41,072 cells: 41,048 LVT, 6 RVT, 18 SLVT) |
+| Static IR drop (est.) | at most 2.5% per rail | VDD 1.92%, VSS 2.02% at 78.00 mW (est.) |
+| DRC, LVS, routing | clean | 0 router violations, `drc` (85 of 425 windows), `lvs` and `routing` pass |
+
+## Targets and results of release 1.1
 
 Figures are from release run `rel11` at a16fe59 (sign-off and the project's checks on the ECO's database) unless the
 row names another run. They equal run `r3`'s.
@@ -54,32 +84,37 @@ row names another run. They equal run `r3`'s.
 | Latency after acceptance, uncontended | at most 7 cycles | 7 at every depth | bench `workload` |
 
 Figures marked (est.) rest on the SRAM macros' typical-only timing and power models: timing through the macros,
-power and IR drop. The sign-off figures are recorded in `runs/signoff.csv`, which `--record` in run `rel11` wrote
-again unchanged from run `r3`'s.
+power and IR drop. `runs/signoff.csv` holds the sign-off figures of run `r4`, written by its `--record`. Those of
+release 1.1 are in its run record.
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (R1 to R37), the Murphi models (`make model`), the RTL at full size,
+Closed: the specification and its review table (R1 to R38), the Murphi models (`make model`), the RTL at full size,
 the self-checking bench (12 runs, 100% of lines and branches, every mutant caught, 24 of 24 gate-level runs), the
 workload across the queue-depth range, the seven-layer platform and its check, constraints for `func` and `shift`,
 and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold, removal and clock slew met in both modes at every
-corner, in one `make signoff` from a fresh clone (runs `r3` and `rel11`). The scan shift flushes all eight chains of
-the final netlist, and the four-state reset check and the layout check pass. A full run takes about 2 hours at 12
-threads.
+corner, in one `make signoff` from a fresh clone (runs `r3` and `rel11`, release 1.1). The scan shift flushes all
+eight chains of the final netlist, and the four-state reset check and the layout check pass. On main, run `r4` also
+closed the port wires, the timing models at all three corners and the spare cells (see Since release 1.1). A full
+run takes about 2 hours at 12 threads.
 
 Open:
-- The timing models' clock-to-output arcs, a listed miss of release 1.1: `make views-check` passes the 14 setup and
-  hold arcs of the TT model and fails 10 of 14 clock-to-output arcs (run `rel11`, as on `r3`). All seven early arcs
-  read late, by up to 11.3 ps (`reg_ack`), and three late arcs read early, by up to 9.1 ps (`cmd_set[0]`).
-  `write_timing_model` leaves out the wire from each output's last cell to the port (up to 64.5 ps, at
-  `cmd_src[5]`) and has late arcs only. `doc/integration.rst` says how a parent level allows for it, and
-  `runs/views_readback.rst` has the causes. Only the TT model is compared.
-- Four compare points of the `rtl` check rest on random cycles rather than a proof (see Status).
-- The hold ECO's buffer repair is not part of a full `make signoff` run yet: runs `r3` and `rel11` needed none, since
-  the RVT swaps mended every miss. Its reroute, which swept the whole block before (review row R35), was tested on
-  `r3`'s routed database with the swaps off: 18 buffers routed clean in 7 min 25 s at 12 threads
-  (`runs/hold_eco_reroute.rst`). Its first routing session stopped there on DRT-1231 at pins of nets that the ECO had
-  not touched, and the session that followed from the same checkpoint routed clean.
+- Release 1.2 has not been made. It needs one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, whose
+  `rebuilt` check must find the views of run `r4` again, then `signoff run --release`, the `drc` check on four more
+  seeds, and the tag.
+- Release 1.1's timing models fail the read-back on 10 of 14 clock-to-output arcs at TT (run `rel11`, as on `r3`),
+  a listed miss of that release: all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and three late arcs
+  read early, by up to 9.1 ps (`cmd_set[0]`). On main the models of run `r4` pass at every corner
+  (`runs/views_readback.rst`).
+- Four compare points of the `rtl` check on `rel11`, and five on `r4`, rest on random cycles rather than a proof
+  (see Status).
+- The hold ECO's buffer repair ran in run `r4` (one slew buffer and seven hold buffers, each routing session once,
+  without DRT-1231), but in a second `make signoff` on the same build after the ECO had gained its slew repair, not
+  in one run from a fresh clone.
+- Signal slew at SS is met on `r4` with 1.9 ps to spare (318.1 ps at `_40430_/A2`), and the slew miss that the ECO
+  mended there had passed the flow's repair at global routing.
+- The mesh stop's and sequencer's output registers sit 95 to 145 um from their pins (`runs/port_buffers.rst`). The
+  wire now lies in front of the port buffers.
 - The `drc` check samples 85 of the die's 425 windows.
 - An assertion that the internal resets change only at a clock edge was run once outside the bench and is not kept,
   since the bench may not name signals inside the design (review row R18).
@@ -126,12 +161,13 @@ The full build:
     make signoff SIGNOFF_FLAGS=--record VIEWS_RUN=NAME
 
 `make signoff` builds every stage from RTL to GDS (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`final`), runs the hold ECO on the routed database (`make eco`, flow variant `eco`: RVT swaps on hold misses, then
-hold buffers where a miss is left unless `ECO_HOLD_BUFFERS=0`, then SLVT swaps on setup misses), writes the hand-off
+`final`), runs the hold ECO on the routed database (`make eco`, flow variant `eco`: RVT swaps on hold misses, then,
+where a hold miss or a pin over its slew limit is left, slew and hold buffers unless `ECO_HOLD_BUFFERS=0`, then SLVT
+swaps on setup misses), writes the hand-off
 views from the ECO's database (`make views`), runs the full sign-off on that database, which compares the views with
 the committed ones, and then the project's own checks: the scan shift through all eight chains of the final netlist,
-the four-state reset check, the layout check (layers, threshold voltages, outline and strap share) and the read-back
-of the timing models (`make views-check`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `VIEWS_RUN` names
+the four-state reset check, the layout check (layers, threshold voltages, outline and strap share), the spare cell
+check (`make spare-check`) and the read-back of the timing models (`make views-check`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `VIEWS_RUN` names
 the run in the Liberty headers. `make views` writes the GDS, the LEF abstract, the netlist, late and early Liberty
 models and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, with the SHA-256 of the GDS,
 netlist and SPEFs. `make views-check` compares every corner's models with flat timing of the netlist, and
