@@ -7,10 +7,10 @@ recomputing its budgets. Rows R1 to R10 are those findings. Rows R11 to R13 were
 implementation, and rows R14 to R19 in a second reading of the plan against the requirements. Rows R20 to R30 come
 from a reading of the grid, the shift-mode clock tap and the hold margins that replaced the first grid and the first
 shift repair, rows R31 to R33 from the misses of run ``r1``, row R34 from a reading of the row clock routing rule
-before run ``r3``, and rows R35 and R38 from the hold ECO's reroute. Rows R36 and R37 stood open, without a number,
-until runs covered them. An open row has no fix that a run has shown yet. Each row has the case that fails, its
-severity, the change now in the plan and the interface, and the bench run (by its plusargs) or flow run that covers
-it.
+before run ``r3``, rows R35 and R38 from the hold ECO's reroute, and row R39 from run ``r4``. Rows R36 and R37 stood
+open, without a number, until runs covered them. An open row has no fix that a run has shown yet. Each row has the
+case that fails, its severity, the change now in the plan and the interface, and the bench run (by its plusargs) or
+flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,13 @@ it.
      - the ECO stage with the RVT swaps off on the design of run ``r3``, flow variant ``eco_buf``: one routing session,
        0 router violations (*Hold ECO: why its detailed route swept the whole block*, section Stops on DRT-1231 at
        untouched pins)
+   * - R39
+     - On run ``r4``'s routed database 23 ``SE`` pins of bank 0's predictor row clock gates read up to 349.5 ps of
+       slew at SS against 320 ps. They hang on one 70-pin branch of the scan enable's buffer tree, which the flow's
+       repair had passed at global routing, and the hold ECO looked at hold and setup only.
+     - serious
+     - The ECO counts pins over their slew limit after routing, and such a pin brings in its buffer repair, which
+       gives the far pins of each such net a buffer of their own before the hold repair (*llc_tag implementation
+       plan*, section Timing budgets, and ``mk/hold_eco.mk``). An SLVT driver alone reached only 331 ps.
+     - run ``r4``'s second ECO pass: one buffer, 0 pins over at SS, sign-off's ``electrical`` check passes
+       (``runs/full_run_r4.rst``)

@@ -829,6 +829,13 @@ of detailed routing at 12 threads (``runs/hold_eco_reroute.rst``). The router's 
 stopped where the flow's router had cut a wire on a pin at a worker's edge. The nets whose wires have such a cut are
 therefore routed again as well, and the test then routed in one session.
 
+The ECO also mends slew. Global routing estimates a long net's slew from its guides, and the routed wire can run
+longer. On run ``r4`` one 70-pin branch of the scan enable's buffer tree, which the repair at global routing had
+passed, read 349 ps at SS at its far clock gates, against 320 ps. An SLVT driver alone reached 331 ps. Every timing
+session of the ECO therefore counts the pins over their slew limit at the slow corner, and such a pin brings in the
+buffer repair, which first gives the far pins of each such net a ``BUFx4f`` at their centre. On ``r4`` one buffer
+took the worst pin to 318 ps.
+
 The predictor's row flops and their 128 clock gates have two sites of padding on each side in every legalization
 (``flow/row_padding.tcl``). Each bank's 64 sets sit in one cluster west or east of its predictor macros, and each row
 clock net drops to its fifteen flops' M1 pins through M2 and M3. In run ``base`` at 6afbb2b a third of detailed
