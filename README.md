@@ -89,7 +89,7 @@ release 1.1 are in its run record.
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (R1 to R38), the Murphi models (`make model`), the RTL at full size,
+Closed: the specification and its review table (R1 to R39), the Murphi models (`make model`), the RTL at full size,
 the self-checking bench (12 runs, 100% of lines and branches, every mutant caught, 24 of 24 gate-level runs), the
 workload across the queue-depth range, the seven-layer platform and its check, constraints for `func` and `shift`,
 and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold, removal and clock slew met in both modes at every
