@@ -203,6 +203,46 @@ all eight chains (7,396 flops, the spare flops on none of them). ``make views-ch
    views check at TT: 230 arcs of build/views/llc_tag_TT.lib and build/views/llc_tag_TT_early.lib agree with flat timing
    views check at FF: 230 arcs of build/views/llc_tag_FF.lib and build/views/llc_tag_FF_early.lib agree with flat timing
 
+DRC on more windows
+-------------------
+
+The ``drc`` check runs the deck on 85 of the die's 425 windows. On the ECO's GDS of the second pass we ran it with
+four more seeds, each on its own (``signoff run signoff/llc_tag.toml --only drc --seed N -j 3 --out
+build/signoff/drc_seedN``, about 22 minutes each, side by side). Each passed, with no marker outside the rules that
+stock blocks break too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break (not judged)
+   * - sign-off's own
+     - 85
+     - pass
+     - 52,143
+   * - seed 1
+     - 85
+     - pass
+     - 52,170
+   * - seed 2
+     - 85
+     - pass
+     - 52,835
+   * - seed 3
+     - 85
+     - pass
+     - 51,819
+   * - seed 4
+     - 85
+     - pass
+     - 51,725
+
+Read from the positions of the windows' clipped layouts, the five draws cover 167 distinct windows of the 425, so the
+draws overlap more than independent ones would. That count is ours, not the command's. The release run repeats this
+on its own GDS, whose checksum ``runs/views.txt`` gives for this run.
+
 Pictures
 --------
 

@@ -101,7 +101,8 @@ run takes about 2 hours at 12 threads.
 Open:
 - Release 1.2 has not been made. It needs one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, whose
   `rebuilt` check must find the views of run `r4` again, then `signoff run --release`, the `drc` check on four more
-  seeds, and the tag.
+  seeds on its GDS, and the tag. On `r4`'s GDS four more seeds passed, 167 of the 425 windows in all with
+  sign-off's own draw (`runs/full_run_r4.rst`).
 - Release 1.1's timing models fail the read-back on 10 of 14 clock-to-output arcs at TT (run `rel11`, as on `r3`),
   a listed miss of that release: all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and three late arcs
   read early, by up to 9.1 ps (`cmd_set[0]`). On main the models of run `r4` pass at every corner
@@ -115,7 +116,7 @@ Open:
   mended there had passed the flow's repair at global routing.
 - The mesh stop's and sequencer's output registers sit 95 to 145 um from their pins (`runs/port_buffers.rst`). The
   wire now lies in front of the port buffers.
-- The `drc` check samples 85 of the die's 425 windows.
+- The `drc` check samples 85 of the die's 425 windows a run.
 - An assertion that the internal resets change only at a clock edge was run once outside the bench and is not kept,
   since the bench may not name signals inside the design (review row R18).
 
