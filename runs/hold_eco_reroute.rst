@@ -1,5 +1,5 @@
 Hold ECO: why its detailed route swept the whole block
-=====================================================
+======================================================
 
 The hold ECO's buffer repair (``mk/hold_eco.mk``, ``flow/hold_eco.tcl``, ``flow/eco_route.tcl``) inserts hold buffers
 on the routed database, locks the unchanged cells around legalization, destroys the wires of the nets whose pins
