@@ -85,7 +85,7 @@ reason = "each reset is asserted asynchronously and released through its own res
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds both resets inactive"
+reason = "in shift mode scan_mode bypasses the reset synchronizers, so both resets are inputs timed on clk with the shift budget, and the synchronizer flops keep their recovery and removal checks"
 
 [[crossing]]
 scheme = "synchroniser"
