@@ -441,7 +441,9 @@ leaves, and a mesh stop that held ``resp_ready`` for a credit would then deadloc
 Responses wait in a FIFO of eight, whose head drives the ports. While the mesh stop holds ``resp_ready`` low, the
 banks stop selecting requests as soon as the FIFO could not take every request already in flight, and no response is
 lost. The queue then stops returning credits, and the mesh stop's requests wait in the queue. Fill dones are
-still taken, because they make no response.
+still taken, because they make no response. A bank selects a request at an edge only while fewer than eight responses
+are in the FIFO or in flight before that edge, so a response that leaves at an edge frees its place from the next
+edge.
 
 
 Command channel
@@ -813,11 +815,12 @@ A *lookup* is made for a miss that reaches prediction. It returns the average co
 tag matches in the indexed set, or ``DEFAULT_COUNT`` when none matches. If several valid entries matched, the lowest
 way would win, although the update rule never creates two. A lookup changes nothing.
 
-An *update* is made when a line in ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` is evicted by an allocation or removed by
-a ``FLUSH``, and only while ``CTRL.PREDICTOR_UPDATE`` is set. With the line's tag t, average count a and current count
-c, the update looks up t. On a match the entry's average becomes (a + c + (c > a)) >> 1. Otherwise the set's
-replacement entry is written valid with the partial tag of t and average c. The replacement entry is the lowest
-invalid entry if there is one, else the pseudo-LRU entry. Either way the pseudo-LRU bits are touched for the entry.
+An *update* is made when a ``SHARED``, ``EXCLUSIVE`` or ``MODIFIED`` line is evicted by an allocation, or when a
+``FLUSH`` hits, pending lines included, and only while ``CTRL.PREDICTOR_UPDATE`` is set. With the line's tag t,
+average count a and current count c, the update looks up t. On a match the entry's average becomes (a + c + (c > a))
+>> 1. Otherwise the set's replacement entry is written valid with the partial tag of t and average c. The replacement
+entry is the lowest invalid entry if there is one, else the pseudo-LRU entry. Either way the pseudo-LRU bits are
+touched for the entry.
 
 The pseudo-LRU bits b0 to b6 form a tree. b0 points to ways 0 to 3 when 0 and ways 4 to 7 when 1. b1 chooses within
 ways 0 to 3 and b2 within ways 4 to 7 (0 for the lower pair). b3, b4, b5 and b6 choose within the pairs 0-1, 2-3, 4-5
@@ -825,7 +828,8 @@ and 6-7 (0 for the lower way). The pseudo-LRU entry is found by following the bi
 bits on its path to point away from it, so b0 becomes 1 for w < 4, and so on down the path. Reset clears all valid
 and pseudo-LRU bits.
 
-Each lookup and update sees all earlier updates of its bank, in the order in which the bank selected the requests.
+Each lookup and update sees all earlier updates of its bank, in the order in which the bank selected the requests. A
+miss's lookup comes before the update for its own victim, and does not see it.
 
 Worked example
 --------------
@@ -977,7 +981,7 @@ core domain and are reset by ``rst_n`` alone.
      - ``DEFAULT_COUNT``
      - RW
      - 32'h0000_0001
-     - bits [2:0], the prediction on a predictor miss
+     - bits [2:0], the prediction on a predictor miss; other bits read 0
    * - 16'h000C
      - ``STATUS``
      - RO, W1C
@@ -1080,7 +1084,7 @@ core domain and are reset by ``rst_n`` alone.
      - a fill done found its FIFO full
    * - 2
      - ``TAG_PARITY``
-     - a lookup read a parity-failed way
+     - a lookup counted in ``TAG_PARITY_ERRORS`` read a parity-failed way (fill dones do not set it)
    * - 3
      - ``INIT_DONE``
      - the initialization sweep has finished (read only)
@@ -1099,8 +1103,9 @@ Register port protocol
 The register port uses a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, and keeps them so while ``reg_req`` is high. The block performs the access once
 in the core domain and then raises ``reg_ack``, with ``reg_rdata`` stable while ``reg_ack`` is high. The master then
-drops ``reg_req``, and the block drops ``reg_ack``. The master raises ``reg_req`` again only after it has seen
-``reg_ack`` low. The port can be used from the first cycle after ``rst_n`` rises, during the initialization sweep too.
+drops ``reg_req``, and the block drops ``reg_ack`` at the first rising edge of ``reg_clk`` at which ``reg_req`` is
+low. The master raises ``reg_req`` again only after it has seen ``reg_ack`` low. The port can be used from the first
+cycle after ``rst_n`` rises, during the initialization sweep too.
 
 We number the ``reg_clk`` cycles of an access from the one in which ``reg_req`` rises, cycle 0. The port takes the
 request at the rising edge that ends cycle 0. With the functional clocks (1.111 ns and 4.0 ns) the core performs the
@@ -1125,7 +1130,8 @@ A core reset drops every request, fill done and response in flight, returns ever
 clears the counters. After it ends, each bank writes all 256 rows of its tag and count arrays to zero (``INVALID``,
 tag 0, good parity, counts 0), one row per cycle, and clears its predictor. This *initialization sweep* takes 256
 cycles. When it ends, ``STATUS.INIT_DONE`` is set, fill dones are taken again, and the ``QUEUE_DEPTH`` initial credits
-follow, one per cycle. Fill dones are taken no later than the edge that launches the first credit.
+follow, one per cycle. Counting the first rising edge of ``clk`` at which ``rst_n`` is high as edge 0, the first
+credit is launched at edge 260 (edge 256 in scan capture), and fill dones are taken from that edge.
 
 With ``scan_mode`` at 1 and ``scan_en`` at 0 (scan capture), the reset synchronizers are bypassed. The core domain is
 then in reset while ``rst_n`` is low, the register port's side while ``reg_rst_n`` is low, and the register port
@@ -1148,23 +1154,24 @@ The outcome depends on the cycle of the access in which ``reg_rst_n`` asserts.
      - the request is not taken
    * - 1
      - performed once in the core, not acknowledged
-   * - 2 to 4
+   * - 2 and 3
      - performed once in the core, and acknowledged in the first two cycles of the reset or not at all
-   * - 5
+   * - 4 and 5
      - performed once and acknowledged, before the reset or in its first two cycles
    * - 6 and later
      - performed and acknowledged before the reset
 
 The register master resets with ``reg_rst_n``. It drops its access and holds ``reg_req`` low while ``reg_rst_n`` is
-low, and so does not see an acknowledge raised in the first two cycles of the reset. After the reset the port takes a
-new ``reg_req`` once the core side is idle, and a ``reg_req`` that is high then is always a new access. A master that
-held ``reg_req`` through the reset would have its access performed a second time.
+low, and so does not see an acknowledge raised in the first two cycles of the reset. After ``reg_rst_n`` rises, the
+port takes no ``reg_req`` before the sixth rising edge of ``reg_clk``, and takes one that is high then at that edge.
+A ``reg_req`` that is high then is always a new access. A master that held ``reg_req`` through the reset would have
+its access performed a second time.
 
 A ``rst_n`` alone during an access resets the core side of the port, while the ``reg_clk`` side keeps the request. The
 access is performed before the reset, after it, or both, and the acknowledge carries the read value of the last
 performance. A write that is performed only before the reset is undone by it. The acknowledge path runs on
 ``reg_clk``, so ``reg_ack`` may still rise up to about 11 ns after ``rst_n`` asserts, for an access that the core
-performed just before.
+performed before it took the reset.
 
 .. list-table:: ``rst_n`` during an access
    :header-rows: 1
@@ -1172,9 +1179,9 @@ performed just before.
 
    * - Cycle
      - Outcome
-   * - 0 and 1
+   * - 0, and 1 up to the second rising edge of ``clk`` after the request was taken
      - performed once, after the reset, and acknowledged with the value after the reset
-   * - 2
+   * - the rest of 1, and 2
      - performed before the reset and acknowledged with the value before it, or performed (again) after the reset and
        acknowledged with the value after it
    * - 3 and 4
@@ -1182,9 +1189,11 @@ performed just before.
    * - 5 and later
      - acknowledged before the reset
 
-The rows follow from the times in section Register port protocol. A ``rst_n`` that asserts in the last 0.7 ns of
-cycle 1 can come after the core has performed the access, and then the outcome is that of cycle 2. An access started
-while ``rst_n`` is low waits and completes after ``rst_n`` rises.
+The rows follow from the times in section Register port protocol. The core performs the access at the fourth rising
+edge of ``clk`` after the request was taken, and it takes ``rst_n`` at the third rising edge of ``clk`` at which the
+pin is low. A ``rst_n`` that asserts after the second ``clk`` edge after the request was taken (1.1 to 2.2 ns into
+cycle 1 with the functional clocks, depending on phase) can therefore meet an access that the core has already
+performed. An access started while ``rst_n`` is low waits and completes after ``rst_n`` rises.
 
 With both resets, an access in flight is lost and not acknowledged. A new access can start once ``reg_rst_n`` is high,
 and if ``rst_n`` is still low it completes after ``rst_n`` rises.
@@ -1222,8 +1231,8 @@ behave as in operation.
      - held pending until the core leaves reset (the sweep does not hold it)
      - not taken
    * - ``reg_ack``
-     - while ``rst_n`` is low, raised only for an access performed just before ``rst_n`` asserted, and an acknowledge
-       already high falls when ``reg_req`` falls
+     - while ``rst_n`` is low, raised only for an access that the core performed before it took the reset, and an
+       acknowledge already high falls when ``reg_req`` falls
      - 0
    * - ``reg_rdata``
      - meaningful only while ``reg_ack`` is high

@@ -163,10 +163,10 @@ throughput.
 Response backpressure
 ---------------------
 
-The response FIFO has eight entries, the output register that drives ``resp_*`` and seven behind it. One counter
-holds the entries in the FIFO plus the requests selected but not yet pushed, and select takes a request only while
-that count is below eight. With ``resp_ready`` high at most four requests are between select and the FIFO, the head
-leaves every cycle, and select never waits. Commands have no backpressure.
+The response FIFO has eight entries, the output register that drives ``resp_*`` and seven behind it. One counter holds
+the entries in the FIFO plus the requests selected but not yet pushed, and select takes a request at an edge only
+while that count, as registered before the edge, is below eight. With ``resp_ready`` high at most four requests are
+between select and the FIFO, the head leaves every cycle, and select never waits. Commands have no backpressure.
 
 
 Clocks, resets and modes
@@ -321,7 +321,10 @@ Memories
 All pins of these macros are on the macro's left edge on M4, and the macros block M1 to M4. Their supply pins are M4
 stripes across the macro. Their Liberty views are typical only. They therefore carry a 10% derate, and any figure that rests
 on them is an estimate. The shipped model of ``fakeregfile_64x64`` has the wrong ports, so we use our own simulation
-model. The wrappers ``sram_tag``, ``sram_count`` and ``sram_pred`` are the only modules that name the macros.
+model. A read of a row that is being written at the same edge must return the stored data in the bits that the write
+mask leaves unchanged; our model returns the old row there, and the kit's views do not state it. The predictor
+forwards the written entry itself. The wrappers ``sram_tag``, ``sram_count`` and ``sram_pred`` are the only modules
+that name the macros.
 
 
 Floorplan
