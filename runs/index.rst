@@ -269,3 +269,14 @@ columns stay empty until a run reaches routing.
      - 0 router violations, DRC and LVS clean, detailed route 25 min 49 s
      - 6,395
      - Full run r4
+   * - ``r5``
+     - 338143a
+     - one ``make signoff`` from a fresh clone: the ECO's buffer path, views, sign-off (SIGNOFF PASS, ``rebuilt``
+       against ``r4``'s views among the 30 passed) and the project's checks, all passed
+     - +19.6
+     - 0
+     - +6.56 (``func``), +5.12 (``shift``), sign-off at FF
+     - 0.194
+     - 0 router violations, DRC and LVS clean, detailed route 38 min 44 s
+     - 6,395
+     - Full run r5

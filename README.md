@@ -44,11 +44,17 @@ R38).
 Full run `r4` built this design from a fresh clone of 7762d29, and its ECO, views and sign-off ran again at 0572e9e
 with the slew repair (`runs/full_run_r4.rst`). Its sign-off ended in SIGNOFF FAIL on the `rebuilt` check alone, which compared its views with placeholders
 written from release run `rel11`'s database before the run. The other 28 checks passed, as did the scan shift, the
-reset check, the layout check, the spare cell check and the read-back of the timing models at all three corners. The views under `views/` come from this run. Release 1.2
-needs a release run from a fresh clone, whose `rebuilt` check shows that a clean rebuild gives these views again,
-and the DRC check on further windows.
+reset check, the layout check, the spare cell check and the read-back of the timing models at all three corners.
+The views under `views/` come from this run.
 
-| Target | Specification | Run `r4` |
+Full run `r5` built the same design in one `make signoff` from a fresh clone of 338143a, on a machine without an
+earlier build (`runs/full_run_r5.rst`). Its sign-off ended in **SIGNOFF PASS** (30 passed, the rest not applicable),
+with `rebuilt` finding `r4`'s views again, and the project's checks passed. The ECO took the same path as `r4`'s
+second pass in one run, its buffer repair included, and every figure equals `r4`'s. `signoff run
+signoff/llc_tag.toml --release` on the same build also ended in SIGNOFF PASS (30 passed). Release 1.2 has not been
+made: it needs its release run with `--record`, the `drc` check on further seeds of its GDS, and the tag.
+
+| Target | Specification | Runs `r4` and `r5` |
 |---|---|---|
 | Core clock at SS | 1.111 ns | setup met in both modes at every corner, WNS +19.63 ps (`func`, SS), after 18 SLVT swaps in the ECO |
 | Hold, every corner | met | met in both modes; worst +6.56 ps (`func`) and +5.12 ps (`shift`), both at FF |
@@ -95,23 +101,23 @@ workload across the queue-depth range, the seven-layer platform and its check, c
 and the flow from RTL to a DRC- and LVS-clean GDS with setup, hold, removal and clock slew met in both modes at every
 corner, in one `make signoff` from a fresh clone (runs `r3` and `rel11`, release 1.1). The scan shift flushes all
 eight chains of the final netlist, and the four-state reset check and the layout check pass. On main, run `r4` also
-closed the port wires, the timing models at all three corners and the spare cells (see Since release 1.1). A full
-run takes about 2 hours at 12 threads.
+closed the port wires, the timing models at all three corners and the spare cells, and run `r5` signed off the same
+design from a fresh clone with the ECO's buffer repair in one run (see Since release 1.1). A full run takes about 2
+hours at 12 threads on the machine of runs `r3` to `r4`, and 3 h 14 min on that of run `r5`.
 
 Open:
-- Release 1.2 has not been made. It needs one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, whose
-  `rebuilt` check must find the views of run `r4` again, then `signoff run --release`, the `drc` check on four more
-  seeds on its GDS, and the tag. On `r4`'s GDS four more seeds passed, 167 of the 425 windows in all with
-  sign-off's own draw (`runs/full_run_r4.rst`).
+- Release 1.2 has not been made. It needs one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, then
+  `signoff run --release`, the `drc` check on four more seeds on its GDS, and the tag. Run `r5` has shown the first
+  two without `--record` (see Since release 1.1). On `r4`'s GDS four more seeds passed, 167 of the 425 windows in
+  all with sign-off's own draw (`runs/full_run_r4.rst`).
 - Release 1.1's timing models fail the read-back on 10 of 14 clock-to-output arcs at TT (run `rel11`, as on `r3`),
   a listed miss of that release: all seven early arcs read late, by up to 11.3 ps (`reg_ack`), and three late arcs
   read early, by up to 9.1 ps (`cmd_set[0]`). On main the models of run `r4` pass at every corner
   (`runs/views_readback.rst`).
-- Four compare points of the `rtl` check on `rel11`, and five on `r4`, rest on random cycles rather than a proof
+- Four compare points of the `rtl` check on `rel11`, and five on `r4` and `r5`, rest on random cycles rather than a proof
   (see Status).
-- The hold ECO's buffer repair ran in run `r4` (one slew buffer and seven hold buffers, each routing session once,
-  without DRT-1231), but in a second `make signoff` on the same build after the ECO had gained its slew repair, not
-  in one run from a fresh clone.
+- The GDS and SPEF carry the time at which they were written, so their checksums differ between runs of the same
+  layout (runs `r4` and `r5`); only the netlist's checksum repeats.
 - Signal slew at SS is met on `r4` with 1.9 ps to spare (318.1 ps at `_40430_/A2`), and the slew miss that the ECO
   mended there had passed the flow's repair at global routing.
 - The mesh stop's and sequencer's output registers sit 95 to 145 um from their pins (`runs/port_buffers.rst`). The
@@ -173,7 +179,8 @@ the run in the Liberty headers. `make views` writes the GDS, the LEF abstract, t
 models and a SPEF for each of SS, TT and FF, and the SDC of each mode to `build/views`, with the SHA-256 of the GDS,
 netlist and SPEFs. `make views-check` compares every corner's models with flat timing of the netlist, and
 `make views-update VIEWS_RUN=NAME` copies a release run's views into `views/`. `make readme-picture` draws the
-picture above, `make model` runs the Murphi models, and `make queue-depth-cells` synthesizes the design at each queue
+picture above, `scripts/reset_paths.tcl` counts the timed endpoints of both reset pins in one mode and corner of a
+routed database (run by hand, as its header shows), `make model` runs the Murphi models, and `make queue-depth-cells` synthesizes the design at each queue
 depth.
 
 Results go under `build/`, which is never committed. Flow runs repeat exactly only at a fixed thread count, and
